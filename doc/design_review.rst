@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed twice by engineers who had no part in it and were given
+only the requirements and the plan. Each finding below was worked as a concrete
+case against the plan. The fix is in the specification and interface pages as
+they stand. The last column names the bench run (``+test=NAME``), assertion or
+flow run in this repository that covers the case. A case whose covering run does
+not pass yet is listed in ``signoff/pending`` or ``tb/pending``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The SRAMs power up unknown. A full clear over the request bus took about
+       4,100 cycles against a sweep budget of 2,253, and a sweep without it read
+       unknown data.
+     - high
+     - Each partition clears its 4,096 cells with whole-word writes on its four
+       macros at once (512 cycles) after a core reset, a range-scale change, a
+       jump of more than one cell and a BIST run. A diagonal step clears one row
+       and one column.
+     - ``+test=scales`` (range-scale change, jump), ``+test=workload`` (diagonal
+       and axis steps, ``sweep_cycles``), the four-state netlist simulation
+   * - R2
+     - The batched update had a gain of ``Sw`` x 2^-a. At a long range scale
+       ``Sw`` reached about 66 and the mean diverged.
+     - high
+     - The update uses the visit's weighted means through a reciprocal, with a
+       gain of 2^-a per visit and saturated results.
+     - ``+test=scales`` (steady clutter at bin steps 0x0400 and 0xFFFF against
+       the model), ``model/test_model.py``
+   * - R3
+     - The partition's clock gate opened only for issued beats and ``busy``. In
+       bist mode with no video the macros got no clock and BIST_STATUS read 16
+       passes with nothing tested. The first beat after reset met a register
+       still in reset, and a ``vin_valid`` pause froze beats in a partition.
+     - high
+     - The gate is also open during reset and the clear-all, while any issued
+       beat is unanswered, and for the whole BIST run.
+     - ``+test=bist`` (no video, injected fault found), ``+test=resets`` (access
+       in the first cycle after reset), ``+test=stalls`` (``vin_valid`` pauses
+       with the latency asserted)
+   * - R4
+     - Every chain ended on the partition's lockup latch, which passes its bit
+       only at the falling edge, so ``scan_out`` missed its 20 ns budget.
+     - high
+     - Every chain begins and ends on a rising-edge top flip-flop beside the
+       north pins.
+     - shift-mode sign-off timing and the shift simulation through every chain
+       (chain stitching is not built yet)
+   * - R5
+     - The early SRAM clock was sized for the fast-corner hold. At the slow
+       corner the SRAM's hold of 0.85 to 1.05 ns left about -0.3 ns on 137 pins
+       of every macro.
+     - high
+     - The SRAM clock is advanced at least 0.8 ns at the slow corner and 0.3 ns
+       at the fast one, and ``A_MEN`` and ``A_WEN`` setup allows for it.
+     - hold at both corners in every mode at the partition, and the hold-buffer
+       count (clock tree not built yet)
+   * - R6
+     - With A and B above and below the C and D column, their pin edges faced
+       the column across about 16 um: 188 nets against about 78 tracks.
+     - medium
+     - A and B lie east of the column, so every pin edge faces open core. The
+       outline follows from synthesis at 66% utilization.
+     - partition placement and global route, ``scripts/check_floorplan.py``
+   * - R7
+     - The top's only north-south metal was TopMetal1 in the spine. At about
+       0.085 A per half the drop was about 100 mV against 12 mV.
+     - medium
+     - North-south TopMetal2 trunks over the partitions and dense metal in the
+       spine. The limit is split 1.3% top and 0.3% partition.
+     - sign-off IR at both levels (not run yet)
+   * - R8
+     - Configuration switched at the next header while the previous sweep's last
+       beats and flushed cells were still in the pipeline, so a sweep saw two
+       sets.
+     - medium
+     - Two configuration sets and a set bit that travels with every beat. A set
+       is reloaded only with the pipeline idle.
+     - ``+test=config`` (threshold factor and update shift changed between
+       back-to-back sweeps, against the model)
+   * - R9
+     - Eight-bit weights cannot hold 1.0, so a bin on a cell centre got 255/256
+       and the four weights summed to 252 to 256.
+     - medium
+     - Weights of 9 bits, the last formed as 256 minus the others.
+     - ``+test=axis`` (axis-aligned rays from a whole-cell position),
+       ``model/test_model.py`` (sum always 256)
+   * - R10
+     - BIST_RUN during traffic let ``A_BIST_EN`` change beside active accesses
+       and left stale cells written over the march.
+     - medium
+     - BIST_RUN drops ``vin_ready``, drains, keeps the macros idle a cycle on
+       each side of ``A_BIST_EN``, and ends with the clear-all.
+     - ``+test=bist_mid``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - BIST_RUN at bin 1,000 of a sweep waited for idle partitions forever: each
+       partition held the entry of its newest request, which only a newer
+       request or the sweep's last beat could evict, and ``vin_ready`` was low.
+     - high
+     - The router sends a flush beat (``req_last`` with no active lane) once
+       input has stopped. The rest of the interrupted sweep is discarded until
+       the next ``vin_first``.
+     - ``+test=bist_mid``
+   * - S2
+     - A jump of two cells while ``vout_ready`` was low let ``clear_all``, a
+       separate wire, overtake the previous sweep's beats, which then read the
+       cleared map and wrote old clutter into it.
+     - high
+     - A clear-all waits until the pipeline is idle (router, partitions,
+       interpolator, no partition ``busy``), and the partition's clock gate
+       stays open until it ends.
+     - ``+test=stalls`` (jump with the previous tail held back by
+       ``vout_ready``)
+   * - S3
+     - A partition that stalled on a write-back let the others answer later
+       beats, and the top had one return register per partition, so answers of
+       different beats were mixed.
+     - high
+     - Latency is fixed only without stalls. The top has a response FIFO per
+       partition, and the router keeps at most 16 beats outstanding up to
+       ``vout``, so no FIFO can overflow.
+     - ``+test=stalls`` (one partition stalled by a write-back conflict), the
+       message model in ``model/murphi``
+   * - S4
+     - A ring write could reload the set that the previous sweep's tail still
+       used while ``vout_ready`` held that tail back.
+     - medium
+     - A set is reloaded only at a header with the pipeline idle, so no beat or
+       flushed cell of an earlier sweep remains.
+     - ``+test=config`` (second write while the tail is held back)
+   * - S5
+     - After a core reset alone, the core fell back to default configuration
+       while the ring registers kept and read back the programmed values.
+     - medium
+     - The core asks for a complete copy of the ring registers after every core
+       reset, before its clear-all and before ``vin_ready`` rises. A ring reset
+       alone sends the reset values to the core as a change.
+     - ``+test=resets`` (core reset after ring writes)

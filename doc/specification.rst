@@ -1,0 +1,308 @@
+Bokhtar-CMAP specification
+==========================
+
+Bokhtar-CMAP keeps a ground-stabilized clutter map of the river radar and uses it
+to suppress clutter in the log video. Each bin of a sweep is placed on the map by
+its range and true bearing. The four map cells around that point give an
+interpolated clutter mean and threshold, the bin's output is its video less the
+mean, and a detection is flagged where the video exceeds the threshold. The bin's
+video is folded back into the same four cells by a recursive average. The block
+runs at 125 MHz in IHP SG13G2 and takes ``LANES`` bins per cycle (2 as built).
+Ports, registers and protocols are in the interface page.
+
+Map
+---
+
+The map has 128 x 128 Earth-fixed cells, x to the east and y to the north. A
+position is written in cells, with 7 integer bits that wrap modulo 128. Cell
+(x, y) covers positions from x to x + 1 and from y to y + 1, so its centre is at
+(x + 0.5, y + 0.5). Each cell holds a mean in bits 15:0 and a mean deviation in
+bits 31:16, both unsigned 8.8 in video units.
+
+Cell (x, y) lies in partition ``p = {y[0], x[0]}``: 0 is ``u_part_sw``, 1
+``u_part_se``, 2 ``u_part_nw`` and 3 ``u_part_ne``. The four cells of any 2 x 2
+footprint are therefore in four different partitions. Inside a partition the
+local cell is ``u = x[6:1]``, ``v = y[6:1]``. It is stored in macro
+``{v[0], u[0]}`` (0 to 3 are A, B, C and D) at word ``{v[5:1], u[5:2]}``, in
+bits 31:0 when ``u[1]`` is 0 and bits 63:32 when it is 1. A single cell is
+written with the bit mask, without a read.
+
+Function
+--------
+
+The formulas below are exact. The reference model (``model/``) follows them and
+the RTL must match it in every bit of ``vout_data``, ``vout_detect`` and the map.
+``>>`` is a shift that rounds toward minus infinity, ``clamp`` limits a value to
+0 to 65535, and all sets of configuration values are those of the sweep.
+
+Direction
+~~~~~~~~~
+
+The sweep's direction is ``theta = (bearing + heading) mod 2^16``. Sine and
+cosine come from a quarter-wave table ``Q[k] = floor(32767 sin(2 pi k / 1024) +
+0.5)`` for ``k`` from 0 to 256. With ``j = theta[15:6]``, ``q = j[9:8]`` and
+``r = j[7:0]``, ``sin(j)`` is ``Q[r]``, ``Q[256 - r]``, ``-Q[r]`` and
+``-Q[256 - r]`` for ``q`` from 0 to 3, and ``cos(j) = sin((j + 256) mod 1024)``.
+
+With ``s = max(BIN_STEP, 1024)``, the step per bin is ``dx = (s * sin(j)) >> 15``
+and ``dy = (s * cos(j)) >> 15``, in 2^-16 cell.
+
+Bin positions
+~~~~~~~~~~~~~
+
+Positions are 23-bit values in 2^-16 cell that wrap modulo 2^23. For bin ``i``
+(0 to 4095), ``X = (ship_x * 2^7 + i * dx) mod 2^23`` and likewise ``Y`` with
+``ship_y`` and ``dy``. The bin is in range when ``i * s < R * 2^16``, where
+``R = min(MAP_RADIUS, 62)``. An out-of-range bin reads no cell and updates none.
+
+Footprint and weights
+~~~~~~~~~~~~~~~~~~~~~
+
+With ``U = (X - 2^15) mod 2^23`` and ``V = (Y - 2^15) mod 2^23``, the footprint
+origin is ``x0 = U[22:16]``, ``y0 = V[22:16]``, and the fractions are
+``fx = U[15:8]``, ``fy = V[15:8]``. The footprint holds cells ``x0`` and
+``x0 + 1`` by ``y0`` and ``y0 + 1``, modulo 128. Their 9-bit weights are
+
+- ``w00 = ((256 - fx)(256 - fy)) >> 8``
+- ``w10 = (fx (256 - fy)) >> 8``
+- ``w01 = ((256 - fx) fy) >> 8``
+- ``w11 = 256 - w00 - w10 - w01``
+
+where ``w10`` belongs to cell (``x0 + 1``, ``y0``). They always add up to 256,
+and a bin on a cell centre gives that cell 256. Partition ``p`` receives the
+footprint cell whose x parity is ``p[0]`` and y parity ``p[1]``, with its
+weight.
+
+Interpolation and output
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions return, for each footprint cell, its stored mean ``m`` and its
+threshold ``t = min(65535, m + ((k * d) >> 4))``, where ``d`` is its stored
+deviation and ``k`` is ``THRESHOLD_FACTOR``. The interpolator forms, for the
+means,
+
+- ``a = (m00 (256 - fx) + m10 fx) >> 8``
+- ``b = (m01 (256 - fx) + m11 fx) >> 8``
+- ``M = (a (256 - fy) + b fy) >> 8``
+
+and the threshold ``T`` in the same way from the four ``t``. An out-of-range bin
+has ``M = 0`` and ``T = DEFAULT_THRESHOLD``. With the bin's video ``v``, the
+output is ``((256 v - M) >> 8)`` where ``256 v > M`` and 0 otherwise, and the
+detection flag is ``256 v > T``.
+
+Map update
+~~~~~~~~~~
+
+Every bin sees the map as it stood at the start of its sweep, after that sweep's
+clears. For each cell that in-range bins of the sweep touch, the sweep forms
+
+- ``Sw = sum of w``
+- ``Swv = sum of w v``
+- ``Swd = sum of w |256 v - m|``
+
+over those bins, with ``m`` the cell's stored mean. The bin step of at least
+1/64 cell bounds a visit to 182 bins, so ``Sw < 2^16``, ``Swv < 2^24`` and
+``Swd < 2^32``. A cell with ``Sw = 0`` is left unchanged. Otherwise, with ``n``
+the number of leading zeros of ``Sw`` as a 16-bit value and
+``i = ((Sw << n) >> 8) mod 128``, the reciprocal is the 17-bit table value
+``rcp = floor(2^23 / (128 + i) + 0.5)`` (65536 for ``i = 0``) and
+
+- ``vbar = min(65535, (Swv * rcp) >> (23 - n))``
+- ``dbar = min(65535, (Swd * rcp) >> (31 - n))``
+- ``m' = clamp(m + ((vbar - m) >> a))``
+- ``d' = clamp(d + ((dbar - d) >> a))``
+
+where ``a`` is ``UPDATE_SHIFT``. The gain per visit is 2^-a whatever the cell's
+share of the ray, so the map is stable at every range scale. The next sweep sees
+``m'`` and ``d'``.
+
+Scroll and clear-all
+~~~~~~~~~~~~~~~~~~~~
+
+At each header the core compares the ship's cell ``c = (ship_x[15:9],
+ship_y[15:9])`` and the effective bin step ``s`` with those of the previous
+sweep. The steps ``ex`` and ``ey`` are the differences modulo 128 taken as
+signed values from -64 to 63.
+
+- After a core reset or a clear-all, no previous sweep is recorded and nothing
+  is cleared.
+- If ``s`` has changed, or ``|ex| > 1`` or ``|ey| > 1``, the whole map is
+  cleared (clear-all).
+- Otherwise, ``ex = +1`` clears column ``cx + 63``, ``ex = -1`` clears column
+  ``cx - 63``, ``ey = +1`` clears row ``cy + 63`` and ``ey = -1`` clears row
+  ``cy - 63`` (all modulo 128). A diagonal step clears one row and one column.
+
+A cleared cell takes ``CLEAR_MEAN`` and ``CLEAR_DEVIATION``. Bins of one sweep
+touch columns ``cx - 63`` to ``cx + 63`` only, because the radius is at most 62
+cells, so the column that a step brings into view is the one that no bin of the
+previous sweep could touch. Clears take effect after every update of the
+previous sweep and before any gather of the new one.
+
+A clear-all, after a core reset, a jump, a range-scale change or a BIST run,
+first waits until the pipeline is idle, then writes all 512 words of the 16
+macros at once (512 cycles), with ``vin_ready`` low throughout.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - input register, position step, fractions
+     - 2
+   * - weights, routing, router output register at the partition edge
+     - 1
+   * - partition input register
+     - 1
+   * - in-flight buffer look-up, allocation, arbitration, SRAM address register
+     - 1
+   * - SRAM access into the read register
+     - 1
+   * - select buffer or SRAM data, threshold, partition output register
+     - 1
+   * - top return register
+     - 1
+   * - interpolation in x, then in y
+     - 2
+   * - compare, suppression, output register
+     - 1
+
+The plan's total is 11 cycles. The measured latency is given by the bench's
+``FIGURE latency_cycles``; the requirement is 16 at most, fixed.
+
+Flow control uses credits. The router issues a beat only when every partition's
+input FIFO has room and fewer than the response FIFOs' depth of beats are
+outstanding between the router and ``vout``. An outstanding beat therefore
+always has room in its partition, its response FIFOs, the interpolator and the
+output buffer, and no stage behind the router ever stalls.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ``cmap_part_arb``
+     - one access per macro per cycle; gathers first, then write-backs, then
+       clears
+   * - ``cmap_cell_buffer``
+     - in-flight cells: address, stored mean and deviation, ``Sw``, ``Swv`` and
+       ``Swd``
+   * - ``cmap_cell_update``
+     - the recursive average of a cell that the ray has left
+   * - ``cmap_threshold``
+     - threshold of each lane
+   * - ``cmap_bist_collar``
+     - one per macro: drives the BIST port, compares, keeps the first failure
+   * - ``cmap_sram``
+     - wrapper of ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+
+A gather is looked up in the in-flight buffer. A miss allocates an entry and
+reads the SRAM, and later gathers of the cell are served from the entry. The
+products ``w v`` and ``w |256 v - m|`` are added into the entry once the mean is
+known. Both lanes may add into one entry in the same cycle. Along a straight ray
+the bins that touch a cell are contiguous, so an entry that no lane of the
+newest beat touches is finished, and is evicted once its last add has landed.
+``req_last`` evicts every entry. The update runs at the eviction rate and posts a
+masked half-word write to the write queue. A gather or clear that misses on a
+cell still in the write queue waits until that write lands.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ``cmap_ray_gen``
+     - header capture, direction, position stepping, fractions and weights
+   * - ``cmap_router``
+     - footprint routing, credits, beat FIFO
+   * - ``cmap_interp``
+     - response join, interpolation, compare, output buffer and ``vout``
+   * - ``cmap_scroll``
+     - clear beats for the row and column entering view; starts the clear-all
+   * - ``cmap_ring``
+     - ring node, configuration and status registers, crossings
+   * - ``cmap_bist_ctrl``
+     - March C- sequencer for all 16 macros, result collection
+   * - ``cmap_tap``
+     - IEEE 1149.1 TAP
+   * - ``cmap_clock_gate``
+     - wrapper of ``sg13g2_slgcp_1``
+   * - ``cmap_sync``, ``cmap_reset_sync``
+     - two-flip-flop synchronizer and reset release
+
+A partition's clock gate is open while the core reset is asserted and until the
+clear-all has ended, while any beat issued to it is unanswered, while it reports
+``busy``, and for the whole BIST run. Every clock gate is forced on by
+``scan_en``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk``
+     - 8 ns (func, capture, bist), 40 ns (shift)
+     - pin
+   * - ``ring_clk``
+     - 40 ns
+     - pin
+   * - ``tck``
+     - 50 ns
+     - pin
+
+The three clocks are asynchronous to each other except in shift, where the
+tester drives ``clk`` and ``ring_clk`` from one 25 MHz source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - BIST enable
+     - Checked
+   * - func
+     - 0
+     - 0
+     - 0
+     - function at 125 MHz
+   * - shift
+     - 1
+     - 1
+     - 0
+     - chains at 25 MHz
+   * - capture
+     - 1
+     - 0
+     - 0
+     - launch and capture at 125 MHz
+   * - bist
+     - 0
+     - 0
+     - 1
+     - SRAM BIST ports at 125 MHz
+
+Test
+----
+
+Every flip-flop on ``clk`` and ``ring_clk`` is scanned, in 24 chains balanced to
+within 1%. The TAP's own flip-flops on ``tck`` stay out of the chains, because
+they hold ``test_mode`` during shift. Each partition holds six chain segments of
+equal length. Top chain ``i`` runs from ``scan_in[i]`` through part of its top
+segment, through segment ``i mod 6`` of partition ``i / 6``, and through the rest
+of its top segment to ``scan_out[i]``. Every chain begins and ends on a
+rising-edge top flip-flop beside the north pins. A lockup latch
+(``sg13g2_dllrq_1``) sits wherever a chain changes clock domain and at every
+partition boundary. No chain ends on a synchronizer's first stage.

@@ -179,8 +179,9 @@ until the sweep's last bin beat has been taken.
 Every bin beat gives exactly one output beat, in order. ``vout_first`` is high
 on the output beat of bin beat 0. Headers and the block's own clear beats give
 no output. With ``vout_ready`` high and no bank-conflict stall, the output beat
-of a bin beat taken at clock edge ``t`` is offered from edge ``t + L``, where
-``L`` is the fixed latency, at most 16. ``vout_valid``, once high, stays high
+of a bin beat taken at clock edge ``t`` is sampled valid first at edge
+``t + L``, where ``L`` is the fixed latency, at most 16. The bench reports it as
+``FIGURE latency_cycles``. ``vout_valid``, once high, stays high
 with stable ``vout_first``, ``vout_data`` and ``vout_detect`` until the beat is
 taken. ``vin_ready`` may fall in any cycle. It is low:
 
@@ -213,13 +214,16 @@ frame is four bytes with ``ring_in_frame`` high on each. A frame ends when
      - data bits 7:0
 
 The node forwards every byte and its frame bit to ``ring_out_data`` and
-``ring_out_frame`` two ``ring_clk`` cycles after it arrives. It forwards byte 0
+``ring_out_frame`` two ``ring_clk`` cycles after it arrives: a byte sampled at
+edge k is sampled on ``ring_out`` at edge k + 2. ``ring_out_data`` is 0 between
+frames. It forwards byte 0
 as the hop count minus one, modulo 256. In a read addressed to it, the node
 replaces bytes 2 and 3 with the register's value, sampled when byte 1 arrives.
 A write addressed to it takes effect when byte 3 has arrived. A frame of fewer
 than four bytes writes nothing. Bytes after the fourth are forwarded unchanged.
 While ``ring_rst_n`` is low, ``ring_out_frame`` and ``ring_out_data`` are 0 and
-frames are ignored.
+frames are ignored. A frame in progress when ``ring_rst_n`` is released is
+dropped whole and not forwarded; the node serves the next frame.
 
 Registers
 ~~~~~~~~~
@@ -288,7 +292,9 @@ ignored. Addresses not listed read 0 and ignore writes.
      - 0
      - sweeps whose header the core has taken since its reset, modulo 2^16
 
-Registers 0x01 to 0x07 form the configuration. The core holds two copies of it
+Registers 0x01 to 0x07 form the configuration. Any write to one of them counts
+as a change, even of an equal value. ``STATUS`` and ``SWEEP_COUNT`` read 0 from a
+core reset until the core's first configuration copy. The core holds two copies of it
 (sets 0 and 1) besides its own copy of the ring registers.
 
 Configuration crossing
@@ -320,7 +326,8 @@ Test access port
 ----------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads
-0b0101. There is no boundary-scan register.
+0b0001, the code of IDCODE, so that an instruction scan without shifting can
+never select BIST_RUN. There is no boundary-scan register.
 
 .. list-table::
    :header-rows: 1
@@ -340,7 +347,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads
    * - 0b0101
      - BIST_RUN
      - BYPASS
-     - Update-IR of this instruction starts a BIST run
+     - a run starts when this instruction becomes current; loading it again
+       while it is current starts nothing
    * - 0b0110
      - BIST_STATUS
      - 257 bits
@@ -366,7 +374,11 @@ BIST mode, run March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0)
 on all 16 macros at once, stay idle one cycle, and leave BIST mode; every
 partition then runs its clear-all. The remaining bins of an interrupted sweep
 are discarded: the block waits for the next ``vin_first``. ``done`` rises when
-the clear-all has ended. A run takes about 5,200 cycles.
+the clear-all has ended. Elements of the march without a direction run upward, with the read before the
+write at each address. A BIST_RUN that arrives before the core is ready (after a
+core reset, before its clear-all has ended) starts nothing. The controller's own
+sequence takes 5,174 cycles, and a run from Update-IR to ``done`` about 5,700
+with the clear-all. BIST_STATUS reads all zeros while ``done`` is low.
 
 Partition ports
 ---------------
@@ -581,7 +593,6 @@ synchronizers are bypassed.
      - the core, the ring, and a BIST run, whose result is kept
 
 The minimum low times cover the two synchronizer stages and the handshake
-registers of the crossings. A reset of the ring during a configuration transfer
-may leave the core's copy mixed for one transfer; the transfer of the reset
-values that follows replaces it, and a header in that window waits if its set
-must be reloaded.
+registers of the crossings. The transfer registers of both crossings have no
+reset, so a reset on one side never changes the data that the other side is
+sampling.

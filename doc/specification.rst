@@ -124,15 +124,18 @@ ship_y[15:9])`` and the effective bin step ``s`` with those of the previous
 sweep. The steps ``ex`` and ``ey`` are the differences modulo 128 taken as
 signed values from -64 to 63.
 
-- After a core reset or a clear-all, no previous sweep is recorded and nothing
-  is cleared.
+- After a core reset or a BIST run, no previous sweep is recorded and nothing
+  is cleared. Every other sweep, including one that starts a clear-all, is
+  recorded at its header.
 - If ``s`` has changed, or ``|ex| > 1`` or ``|ey| > 1``, the whole map is
   cleared (clear-all).
 - Otherwise, ``ex = +1`` clears column ``cx + 63``, ``ex = -1`` clears column
   ``cx - 63``, ``ey = +1`` clears row ``cy + 63`` and ``ey = -1`` clears row
   ``cy - 63`` (all modulo 128). A diagonal step clears one row and one column.
 
-A cleared cell takes ``CLEAR_MEAN`` and ``CLEAR_DEVIATION``. Bins of one sweep
+A cleared cell takes ``CLEAR_MEAN`` and ``CLEAR_DEVIATION`` of the new sweep's
+set. Clear beats carry the row first, then the column, 64 / ``LANES`` beats each
+with weight 0, so the cell where they cross is cleared twice. Bins of one sweep
 touch columns ``cx - 63`` to ``cx + 63`` only, because the radius is at most 62
 cells, so the column that a step brings into view is the one that no bin of the
 previous sweep could touch. Clears take effect after every update of the
@@ -210,6 +213,31 @@ newest beat touches is finished, and is evicted once its last add has landed.
 ``req_last`` evicts every entry. The update runs at the eviction rate and posts a
 masked half-word write to the write queue. A gather or clear that misses on a
 cell still in the write queue waits until that write lands.
+
+The in-flight buffer holds 16 entries. An entry lives at least 13 cycles: one
+beat accumulating, five for its adds to land, one to be selected, five in the
+update and one to write back. At most one new cell per lane and beat arrives,
+and the update takes one cell a cycle, so 13 entries carry the sustained rate,
+and three more cover the entries still accumulating and the one being
+allocated. The write queue holds eight writes. The following rules complete the
+partition's behaviour.
+
+- An entry stays in the buffer until its write is issued to the SRAM, so a
+  gather or clear that matches a finished entry waits for that write.
+- When both lanes miss on different words of one macro, lane 0 reads first and
+  the beat waits one cycle. Misses on the two halves of one word share a read.
+- A lane on the same cell as lane 0 adds through lane 0: the two products are
+  summed first, so every entry takes at most one add a cycle.
+- An entry becomes evictable five cycles after the last beat that touched it,
+  once no newer beat touches it or a ``req_last`` beat has issued.
+- Clear beats neither touch nor finish entries, and wait while their cell is in
+  an entry. A ``clear_all`` finishes every entry and waits until the buffer is
+  empty before its 512 writes.
+- ``req_credit`` pulses once for each beat that leaves the look-up stage.
+- A finished cell is never touched again in the same sweep, because the bins
+  that touch a cell are contiguous. The write-queue wait is therefore reached
+  only when a sweep starts on a cell that the previous sweep wrote last, which
+  the ports cannot force while the in-range bins are a prefix of the sweep.
 
 Top
 ---
@@ -306,3 +334,38 @@ of its top segment to ``scan_out[i]``. Every chain begins and ends on a
 rising-edge top flip-flop beside the north pins. A lockup latch
 (``sg13g2_dllrq_1``) sits wherever a chain changes clock domain and at every
 partition boundary. No chain ends on a synchronizer's first stage.
+
+Size and lanes
+--------------
+
+The plan estimated 24,000 cells for each partition, 30,000 for the top's own
+logic and about 126,000 placed in all, with ``LANES`` = 2. The first synthesis
+at full size (slow corner, 8 ns, run ``synth-lanes`` in ``runs/``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Partition cells
+     - Partition flip-flops
+     - Partition cell area (mm2, macros aside)
+     - Whole block cells (flat)
+   * - 2
+     - 44,621
+     - 5,508
+     - 0.634
+     - 234,357
+   * - 1
+     - 32,365
+     - 4,636
+     - 0.488
+     - 173,864
+
+``LANES`` = 1 comes nearest the planned size and is the value built. The
+requirements accept 1 or 2 lanes, the receive chain decimates to match, and a
+sweep then takes 4,096 bin beats plus its header and clears. Even so the block
+is about 38% over the plan's cell count. The difference has not been broken down by
+unit. One large item the plan did not budget is the top's four response FIFOs
+(16 beats each), which a trial synthesis of the interpolator alone at
+``LANES`` = 2 put at 4,096 of its 5,001 flip-flops. Nothing was padded and no
+function was cut.

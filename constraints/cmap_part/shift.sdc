@@ -1,0 +1,5 @@
+set clk_period 40.0
+set test_mode_value 1
+set scan_enable_value 1
+set bist_enable_value 0
+source constraints/cmap_part/cmap_part.sdc

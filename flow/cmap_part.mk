@@ -1,0 +1,83 @@
+KIT_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SRAM ?= RM_IHPSG13_1P_512x64_c2_bm_bist
+KIT_SLOW_LIBS ?= $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+KIT_FAST_LIBS ?= $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+KIT_SRAM_SLOW_LIB ?= $(KIT_DIR)/lib/$(KIT_SRAM)_slow_1p08V_125C.lib
+KIT_SRAM_FAST_LIB ?= $(KIT_DIR)/lib/$(KIT_SRAM)_fast_1p32V_m55C.lib
+KIT_LEFS ?= $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(KIT_DIR)/lef/$(KIT_SRAM).lef
+
+# synthesis leaves scan flops, latches and the clock gate cells to the RTL and the scan step
+KIT_DONT_USE ?= sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll*
+
+# a stamp whose time moves only when the contents of its prerequisites or the words given change
+define content-stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+PART_BUILD := $(BUILD)/cmap_part
+PART_CONFIG := $(ROOT)/flow/cmap_part/config.mk
+PART_HOOKS := $(wildcard $(ROOT)/flow/cmap_part/*.tcl)
+PART_SDC := $(ROOT)/constraints/cmap_part/cmap_part.sdc
+PART_RESULTS := $(PART_BUILD)/orfs/results/ihp-sg13g2/cmap_part/base
+PART_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROOT)/designs/cmap_part.json)
+PART_LANES ?= 1
+PART_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=$(PART_CONFIG)
+
+.PHONY: part-synth part-floorplan part-place part-check part-picture part-early
+part-synth: $(PART_BUILD)/synth.v
+part-floorplan: $(PART_BUILD)/floorplan.def
+part-place: $(PART_BUILD)/placed.def
+
+# synthesis
+$(PART_BUILD)/synth.inputs: $(addprefix $(ROOT)/,$(PART_RTL)) $(PART_SDC) $(ROOT)/tools/synth.tcl FORCE
+	$(call content-stamp,$(PART_RTL) LANES=$(PART_LANES) $(KIT_DONT_USE))
+
+$(PART_BUILD)/synth.v: $(PART_BUILD)/synth.inputs
+	cd $(ROOT) && $(SYNTH_RUN) top=cmap_part files="$(PART_RTL)" parameters="LANES=$(PART_LANES)" \
+		liberty="$(KIT_SLOW_LIBS)" macro_liberty="$(KIT_SRAM_SLOW_LIB)" lef="$(KIT_LEFS)" \
+		dont_use="$(KIT_DONT_USE)" sdc=$(PART_SDC) sdc_dir=/opt/signoff \
+		netlist=$@.new reports=$(PART_BUILD)/synth > $(PART_BUILD)/synth.log 2>&1 \
+		|| { tail -30 $(PART_BUILD)/synth.log; exit 1; }
+	mv $@.new $@
+	grep -E "FLOW-040|cells|area" $(PART_BUILD)/synth/results.txt | head -20
+
+# floorplan: outline, scan swap, macros, rows and grid
+$(PART_BUILD)/floorplan.inputs: $(PART_BUILD)/synth.v $(PART_SDC) $(PART_CONFIG) $(PART_HOOKS) FORCE
+	$(call content-stamp,)
+
+$(PART_BUILD)/floorplan.def: $(PART_BUILD)/floorplan.inputs
+	rm -rf $(PART_BUILD)/orfs
+	mkdir -p $(PART_RESULTS)
+	cp $(PART_BUILD)/synth.v $(PART_RESULTS)/1_2_yosys.v
+	cp $(PART_SDC) $(PART_RESULTS)/1_2_yosys.sdc
+	$(PART_ORFS) do-1_synth do-floorplan
+	cd $(ROOT) && CMAP_DB=$(PART_RESULTS)/2_floorplan.odb CMAP_DEF=$@ $(PNR_RUN) flow/cmap_part/write_def.tcl
+
+# placement: pins, global placement, port buffers, repair, legal placement
+$(PART_BUILD)/place.inputs: $(PART_BUILD)/floorplan.def $(PART_CONFIG) $(PART_HOOKS) FORCE
+	$(call content-stamp,)
+
+$(PART_BUILD)/placed.def: $(PART_BUILD)/place.inputs
+	$(PART_ORFS) do-place
+	cd $(ROOT) && CMAP_DB=$(PART_RESULTS)/3_place.odb CMAP_DEF=$@ CMAP_SDC=$(PART_RESULTS)/3_place.sdc \
+		CMAP_SLOW_LIBS="$(KIT_SLOW_LIBS) $(KIT_SRAM_SLOW_LIB)" CMAP_FAST_LIBS="$(KIT_FAST_LIBS) $(KIT_SRAM_FAST_LIB)" \
+		CMAP_REPORT=$(PART_BUILD)/placed_timing.txt PLATFORM_DIR=$(KIT_DIR) \
+		$(PNR_RUN) flow/cmap_part/report_place.tcl
+	grep -E "^(wns|tns|worst)" $(PART_BUILD)/placed_timing.txt
+
+# checks on the placed layout
+part-check: $(PART_BUILD)/placed.def
+	cd $(ROOT) && python3 scripts/check_floorplan.py $(PART_BUILD)/placed.def flow/cmap_part/config.mk
+
+part-early: $(PART_BUILD)/placed.def
+	cd $(ROOT) && signoff run signoff/cmap_part.toml --early $(PART_BUILD)/placed.def --out $(PART_BUILD)/early
+
+part-picture: $(PART_BUILD)/placed.def
+	mkdir -p $(ROOT)/doc/images
+	cd $(ROOT) && CMAP_LEFS="$(KIT_LEFS)" CMAP_DEF=$(PART_BUILD)/placed.def CMAP_IMAGE=doc/images/cmap_part_placed.png \
+		$(VIEW_RUN) flow/cmap_part/picture.tcl

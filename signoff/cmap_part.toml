@@ -1,0 +1,51 @@
+include = "signoff/cmap_part.limits.toml"
+design = "designs/cmap_part.json"
+
+[files]
+synth = "build/cmap_part/synth.v"
+def = "build/cmap_part/final.def"
+gds = "build/cmap_part/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/cmap_sram_model.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cmap_part/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cmap_part/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/cmap_part/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/cmap_part/bist.sdc"]
+
+# Every port is registered here and in the top with only wire and buffers between, so each
+# level takes half the period and the channel's wire comes out of the top's half.
+[[timing.port]]
+name = "*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the plain ones after the floorplan; chains are stitched after placement"

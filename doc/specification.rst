@@ -234,6 +234,16 @@ partition's behaviour.
   an entry. A ``clear_all`` finishes every entry and waits until the buffer is
   empty before its 512 writes.
 - ``req_credit`` pulses once for each beat that leaves the look-up stage.
+- An evicted cell stays visible to the look-up, through the update stage and
+  the write queue, until its write lands. A gather or clear that finds it waits.
+  The pipeline model's first counterexample shows the stale read that results
+  otherwise.
+- At most ``LANES`` entries are held by the newest beat, and every other entry
+  becomes evictable, so a beat that waits for a free entry cannot deadlock with
+  16 entries. The pipeline model's second counterexample shows the deadlock of a
+  buffer that small that a stalled beat holds all of it.
+- A set is reloaded only with no beat outstanding and no partition ``busy``, so
+  queued write-backs of an earlier sweep keep their set.
 - A finished cell is never touched again in the same sweep, because the bins
   that touch a cell are contiguous. The write-queue wait is therefore reached
   only when a sweep starts on a cell that the previous sweep wrote last, which

@@ -70,6 +70,30 @@ $(PART_BUILD)/placed.def: $(PART_BUILD)/place.inputs
 		$(PNR_RUN) flow/cmap_part/report_place.tcl
 	grep -E "^(wns|tns|worst)" $(PART_BUILD)/placed_timing.txt
 
+# timing views and abstract for the top, one session a corner, since a session
+# with several corners loaded gives the fast view the slow clock-to-output
+PART_ABSTRACT := $(PART_BUILD)/abstract
+KIT_TYP_LIBS ?= $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+KIT_SRAM_TYP_LIB ?= $(KIT_DIR)/lib/$(KIT_SRAM)_typ_1p20V_25C.lib
+PART_VIEW_DB ?= $(PART_RESULTS)/3_place.odb
+
+.PHONY: part-abstract
+part-abstract: $(PART_ABSTRACT)/cmap_part_slow.lib
+
+$(PART_ABSTRACT)/cmap_part_slow.lib: $(PART_BUILD)/placed.def flow/cmap_part/abstract.tcl $(PART_SDC)
+	mkdir -p $(PART_ABSTRACT)
+	cd $(ROOT) && for corner in fast typ slow; do \
+		case $$corner in \
+			slow) libs="$(KIT_SLOW_LIBS) $(KIT_SRAM_SLOW_LIB)";; \
+			typ) libs="$(KIT_TYP_LIBS) $(KIT_SRAM_TYP_LIB)";; \
+			fast) libs="$(KIT_FAST_LIBS) $(KIT_SRAM_FAST_LIB)";; \
+		esac; \
+		CMAP_CORNER=$$corner CMAP_LIBS="$$libs" CMAP_DB=$(PART_VIEW_DB) CMAP_SDC=$(PART_SDC) PLATFORM_DIR=$(KIT_DIR) \
+		CMAP_LEF=$(PART_ABSTRACT)/cmap_part.lef CMAP_LIB=$(PART_ABSTRACT)/cmap_part_$$corner.lib \
+		$(PNR_RUN) flow/cmap_part/abstract.tcl > $(PART_ABSTRACT)/$$corner.log 2>&1 \
+		|| { tail -20 $(PART_ABSTRACT)/$$corner.log; exit 1; }; \
+	done
+
 # checks on the placed layout
 part-check: $(PART_BUILD)/placed.def
 	cd $(ROOT) && python3 scripts/check_floorplan.py $(PART_BUILD)/placed.def flow/cmap_part/config.mk

@@ -30,7 +30,10 @@ if {[info exists bist_enable_value]} {
 }
 
 # drivers, loads and limits at the partition edge
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+if {![info exists abstract_view]} {
+  # the partition's timing views are written without it, since it names the slow library
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 

@@ -1,0 +1,15 @@
+foreach library $::env(CMAP_LIBS) {
+  read_liberty $library
+}
+read_db $::env(CMAP_DB)
+
+# the driving cell names the slow library, so the views are written without it
+set abstract_view 1
+source $::env(CMAP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+if {$::env(CMAP_CORNER) eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(CMAP_LEF)
+}
+write_timing_model -library_name cmap_part $::env(CMAP_LIB)

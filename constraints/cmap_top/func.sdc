@@ -1,0 +1,9 @@
+set cmap_mode func
+source constraints/cmap_top/cmap_top.sdc
+
+# functional mode: no shift, SCAN_MODE not current, BIST idle
+set_case_analysis 0 [get_ports scan_en]
+# test_mode, from the TAP's SCAN_MODE instruction
+set_case_analysis 0 [get_pins -of_objects [get_nets u_tap.test_mode] -filter "direction == output"]
+# BIST enable of the macros, from the BIST controller
+set_case_analysis 0 [get_pins -of_objects [get_nets u_bist_ctrl.bist_enable] -filter "direction == output"]

@@ -1,0 +1,82 @@
+TOP_BUILD := $(BUILD)/cmap_top
+TOP_CONFIG := $(ROOT)/flow/cmap_top/config.mk
+TOP_HOOKS := $(wildcard $(ROOT)/flow/cmap_top/*.tcl) $(ROOT)/flow/cmap_top/outline.py
+TOP_SDC := $(ROOT)/constraints/cmap_top/cmap_top.sdc
+TOP_RESULTS := $(TOP_BUILD)/orfs/results/ihp-sg13g2/cmap_top/base
+TOP_THREADS := 4
+
+# the top and every unit below it; the partition is a black box from its Liberty
+TOP_RTL ?= $(patsubst $(ROOT)/%,%,$(wildcard $(ROOT)/rtl/*.sv))
+TOP_LANES ?= $(or $(PART_LANES),2)
+
+# partition views: the placed abstract once the partition flow has written it
+CMAP_PART_LEF ?= $(PART_BUILD)/abstract/cmap_part.lef
+CMAP_PART_SLOW_LIB ?= $(PART_BUILD)/abstract/cmap_part_slow.lib
+CMAP_PART_FAST_LIB ?= $(PART_BUILD)/abstract/cmap_part_fast.lib
+CMAP_PART_TYP_LIB ?= $(PART_BUILD)/abstract/cmap_part_typ.lib
+TOP_PART_VIEWS = CMAP_PART_LEF=$(CMAP_PART_LEF) CMAP_PART_SLOW_LIB=$(CMAP_PART_SLOW_LIB) \
+	CMAP_PART_FAST_LIB=$(CMAP_PART_FAST_LIB) CMAP_PART_TYP_LIB=$(CMAP_PART_TYP_LIB)
+
+TOP_ORFS = $(ORFS_MAKE) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD)/orfs \
+	CMAP_TOP_NETLIST=$(TOP_BUILD)/synth.v $(TOP_PART_VIEWS)
+TOP_PNR_ENV = cd $(ROOT) && PLATFORM_DIR=$(KIT_DIR) CMAP_SLOW_LIBS="$(KIT_SLOW_LIBS) $(CMAP_PART_SLOW_LIB)" \
+	CMAP_FAST_LIBS="$(KIT_FAST_LIBS) $(CMAP_PART_FAST_LIB)"
+
+.PHONY: top-synth top-floorplan top-place top-check top-picture top-early
+top-synth: $(TOP_BUILD)/synth.v
+top-floorplan: $(TOP_BUILD)/floorplan.def
+top-place: $(TOP_BUILD)/placed.def
+
+$(TOP_BUILD)/%: TOOL_THREADS := $(TOP_THREADS)
+
+# synthesis
+$(TOP_BUILD)/synth.inputs: $(addprefix $(ROOT)/,$(TOP_RTL)) $(TOP_SDC) $(CMAP_PART_SLOW_LIB) $(ROOT)/tools/synth.tcl FORCE
+	$(call content-stamp,$(TOP_RTL) LANES=$(TOP_LANES) $(KIT_DONT_USE))
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs
+	cd $(ROOT) && $(SYNTH_RUN) top=cmap_top files="$(TOP_RTL)" parameters="LANES=$(TOP_LANES)" \
+		liberty="$(KIT_SLOW_LIBS)" block_liberty="$(CMAP_PART_SLOW_LIB)" lef="$(KIT_LEFS) $(CMAP_PART_LEF)" \
+		dont_use="$(KIT_DONT_USE)" sdc=$(TOP_SDC) sdc_dir=/opt/signoff \
+		netlist=$@.new reports=$(TOP_BUILD)/synth > $(TOP_BUILD)/synth.log 2>&1 \
+		|| { tail -30 $(TOP_BUILD)/synth.log; exit 1; }
+	mv $@.new $@
+	python3 $(ROOT)/flow/cmap_top/cell_count.py $@ $(KIT_SLOW_LIBS) | tee $(TOP_BUILD)/synth_cells.txt
+
+# floorplan: outline, partitions, pins, scan swap, rows and grid
+$(TOP_BUILD)/floorplan.inputs: $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_CONFIG) $(TOP_HOOKS) \
+		$(CMAP_PART_LEF) $(CMAP_PART_SLOW_LIB) $(CMAP_PART_FAST_LIB) FORCE
+	$(call content-stamp,)
+
+$(TOP_BUILD)/floorplan.def: $(TOP_BUILD)/floorplan.inputs
+	rm -rf $(TOP_BUILD)/orfs
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_BUILD)/synth.v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) do-1_synth do-floorplan
+	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/floorplan.odb
+	$(TOP_PNR_ENV) CMAP_DB=$(TOP_BUILD)/floorplan.odb CMAP_DEF=$@ $(PNR_RUN) flow/cmap_top/write_def.tcl
+
+# placement: global placement, port buffers, repair, legal placement
+$(TOP_BUILD)/place.inputs: $(TOP_BUILD)/floorplan.def $(TOP_SDC) $(TOP_CONFIG) $(TOP_HOOKS) FORCE
+	$(call content-stamp,)
+
+$(TOP_BUILD)/placed.def: $(TOP_BUILD)/place.inputs
+	$(TOP_ORFS) do-place
+	cp $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/placed.odb
+	cp $(TOP_RESULTS)/3_place.sdc $(TOP_BUILD)/placed.sdc
+	$(TOP_PNR_ENV) CMAP_DB=$(TOP_BUILD)/placed.odb CMAP_SDC=$(TOP_BUILD)/placed.sdc \
+		CMAP_REPORT=$(TOP_BUILD)/placed_timing.txt CMAP_DEF=$@ $(PNR_RUN) flow/cmap_top/report_place.tcl
+	grep -E "^(wns|tns|worst)" $(TOP_BUILD)/placed_timing.txt
+
+# checks and picture of the placed top
+top-check: $(TOP_BUILD)/placed.def
+	cd $(ROOT) && python3 scripts/check_floorplan_top.py $(TOP_BUILD)/placed.def flow/cmap_top/config.mk $(CMAP_PART_LEF)
+
+top-early: $(TOP_BUILD)/placed.def
+	cd $(ROOT) && signoff run signoff/cmap_top.toml -j $(TOP_THREADS) --out $(BUILD)/top-flow/early \
+		--early $(TOP_BUILD)/placed.def
+
+top-picture: $(TOP_BUILD)/placed.def
+	mkdir -p $(ROOT)/doc/images
+	cd $(ROOT) && CMAP_LEFS="$(KIT_LEFS) $(CMAP_PART_LEF)" CMAP_DEF=$(TOP_BUILD)/placed.def \
+		CMAP_IMAGE=doc/images/cmap_top_placed.png $(VIEW_RUN) flow/cmap_top/picture.tcl

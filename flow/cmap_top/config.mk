@@ -1,0 +1,65 @@
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
+
+export DESIGN_NAME = cmap_top
+export DESIGN_NICKNAME = cmap_top
+export PLATFORM = ihp-sg13g2
+
+# inputs
+export SYNTH_NETLIST_FILES = $(CMAP_TOP_NETLIST)
+export SDC_FILE = $(PROJECT_DIR)/constraints/cmap_top/cmap_top.sdc
+export ADDITIONAL_LEFS = $(CMAP_PART_LEF)
+export ADDITIONAL_SLOW_LIBS = $(CMAP_PART_SLOW_LIB)
+export ADDITIONAL_FAST_LIBS = $(CMAP_PART_FAST_LIB)
+export ADDITIONAL_TYP_LIBS = $(CMAP_PART_TYP_LIB)
+export CORNERS = slow fast
+
+# floorplan
+export SPINE_WIDTH = 360.0
+export EDGE_CHANNEL_X = 9.6
+export EDGE_CHANNEL_Y = 18.9
+export PARTITION_CHANNEL = 18.9
+OUTLINE = python3 $(TOP_FLOW_DIR)/outline.py $(CMAP_PART_LEF) --spine $(SPINE_WIDTH) \
+  --edge-x $(EDGE_CHANNEL_X) --edge-y $(EDGE_CHANNEL_Y) --channel $(PARTITION_CHANNEL)
+export DIE_AREA := $(shell $(OUTLINE) --print die)
+export CORE_AREA := $(shell $(OUTLINE) --print core)
+export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/place_partitions.tcl
+export MACRO_PLACE_HALO = 0 0
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/place_pins.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/trunks.tcl
+export SPINE_STRAP_WIDTH = 5.0
+export SPINE_STRAP_STEP = 12.6
+export TRUNK_WIDTH = 10.0
+export BAR_WIDTH = 6.0
+export SCAN_FLOPS = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
+  sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+
+# place
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+
+# repair
+export TIE_SEPARATION = 5
+export MAX_REPAIR_BUFFER_COUNT = 20000
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+export TNS_END_PERCENT = 100
+export SKIP_LAST_GASP = 1
+export SKIP_CRIT_VT_SWAP = 1
+export SKIP_REPORT_METRICS = 1
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,0 +1,184 @@
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set top_metal1 [$tech findLayer TopMetal1]
+set top_metal2 [$tech findLayer TopMetal2]
+set core [$block getCoreArea]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
+set spine_left [ord::dbu_to_microns [[[$block findInst u_part_sw] getBBox] xMax]]
+set spine_right [ord::dbu_to_microns [[[$block findInst u_part_se] getBBox] xMin]]
+
+proc dbu { value } {
+  return [ord::microns_to_dbu $value]
+}
+
+proc draw { net layer x1 y1 x2 y2 } {
+  set wire [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $wire $layer [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2] STRIPE
+}
+
+# TopVia2 arrays, cut 0.9 um at a pitch of 1.96 um with 0.5 um of metal round them
+proc via_array { rows columns } {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set name "topvia2_${rows}x${columns}"
+  set via [$block findVia $name]
+  if { $via != "NULL" } {
+    return $via
+  }
+  set via [odb::dbVia_create $block $name]
+  set half_x [expr {(($columns - 1) * 1.96 + 0.9) / 2.0}]
+  set half_y [expr {(($rows - 1) * 1.96 + 0.9) / 2.0}]
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {-$half_x + $column * 1.96}]
+      set y [expr {-$half_y + $row * 1.96}]
+      odb::dbBox_create $via [$tech findLayer TopVia2] [dbu $x] [dbu $y] [dbu [expr {$x + 0.9}]] [dbu [expr {$y + 0.9}]]
+    }
+  }
+  foreach layer {TopMetal1 TopMetal2} {
+    odb::dbBox_create $via [$tech findLayer $layer] [dbu [expr {-$half_x - 0.5}]] [dbu [expr {-$half_y - 0.5}]] \
+      [dbu [expr {$half_x + 0.5}]] [dbu [expr {$half_y + 0.5}]]
+  }
+  return $via
+}
+
+proc cuts_across { width } {
+  return [expr {int(floor(($width - 1.0 + 1.06) / 1.96))}]
+}
+
+proc place_via { net via x y } {
+  set wire [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $wire $via [dbu $x] [dbu $y] STRIPE
+}
+
+# supply bars in the north and south channels, VSS inner and VDD outer
+set bar_width $::env(BAR_WIDTH)
+set bar_clearance 2.5
+set bar_spacing 2.0
+set bars {}
+foreach {name outer} {VSS 0 VDD 1} {
+  set shift [expr {$bar_clearance + $outer * ($bar_width + $bar_spacing)}]
+  set south_top [expr {$core_bottom - $shift}]
+  set north_bottom [expr {$core_top + $shift}]
+  dict lappend bars $name [list [expr {$south_top - $bar_width}] $south_top] \
+    [list $north_bottom [expr {$north_bottom + $bar_width}]]
+  foreach span [dict get $bars $name] {
+    draw [$block findNet $name] $top_metal1 $bar_clearance [lindex $span 0] \
+      [expr {$die_width - $bar_clearance}] [lindex $span 1]
+  }
+}
+set trunk_bottom [expr {$core_bottom - $bar_clearance - 2 * $bar_width - $bar_spacing}]
+set trunk_top [expr {$core_top + $bar_clearance + 2 * $bar_width + $bar_spacing}]
+
+# The spine straps were drawn to the die edge; they end just past the core so that
+# they keep clear of the bars of the other net.
+set strap_extension 0.7
+set straps {}
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if { [$box isVia] || [$box getTechLayer] != $top_metal1 } {
+        continue
+      }
+      set x1 [ord::dbu_to_microns [$box xMin]]
+      set x2 [ord::dbu_to_microns [$box xMax]]
+      if { [ord::dbu_to_microns [$box yMin]] >= $core_bottom || $x1 < $spine_left || $x2 > $spine_right } {
+        continue
+      }
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $wire $top_metal1 [dbu $x1] [dbu [expr {$core_bottom - $strap_extension}]] \
+        [dbu $x2] [dbu [expr {$core_top + $strap_extension}]] STRIPE
+      lappend straps [list $name $x1 $x2 $core_bottom $core_top [expr {$x2 - $x1}]]
+    }
+  }
+}
+
+# the partitions' TopMetal1 supply pins, where the chip sees them
+set trunk_width $::env(TRUNK_WIDTH)
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set transform [$inst getTransform]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || ![$net isSpecial] } {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if { [$box getTechLayer] != $top_metal1 } {
+          continue
+        }
+        set rect [$box getBox]
+        $transform apply $rect
+        lappend straps [list [$net getName] [ord::dbu_to_microns [$rect xMin]] [ord::dbu_to_microns [$rect xMax]] \
+          [ord::dbu_to_microns [$rect yMin]] [ord::dbu_to_microns [$rect yMax]] $trunk_width]
+      }
+    }
+  }
+}
+
+# One trunk over each column of straps, from the outer bar in the south to the one in the
+# north, joined to every strap below it along the strap's length and to its own bars.
+set trunks {}
+foreach strap $straps {
+  lassign $strap name x1 x2 y1 y2 width
+  set centre [format %.3f [expr {($x1 + $x2) / 2.0}]]
+  dict set trunks $centre [list $name $width]
+  set via [via_array 4 [cuts_across [expr {$x2 - $x1}]]]
+  for {set y [expr {$y1 + 6.0}]} {$y < $y2 - 6.0} {set y [expr {$y + 15.0}]} {
+    place_via [$block findNet $name] $via $centre $y
+  }
+}
+set taps {}
+dict for {centre trunk} $trunks {
+  lassign $trunk name width
+  set net [$block findNet $name]
+  draw $net $top_metal2 [expr {$centre - $width / 2.0}] $trunk_bottom [expr {$centre + $width / 2.0}] $trunk_top
+  set via [via_array [cuts_across $bar_width] [cuts_across $width]]
+  foreach span [dict get $bars $name] {
+    place_via $net $via $centre [expr {([lindex $span 0] + [lindex $span 1]) / 2.0}]
+  }
+  dict lappend taps $name [list $centre $width]
+}
+
+# Six taps a rail, three on each of the north and south edges: on the trunks nearest the
+# middle of each partition column and of the spine, where they cross their own bar.
+set column_width [expr {$spine_left - [ord::dbu_to_microns [[[$block findInst u_part_sw] getBBox] xMin]]}]
+set targets [list [expr {$spine_left - $column_width / 2.0}] [expr {($spine_left + $spine_right) / 2.0}] \
+  [expr {$spine_right + $column_width / 2.0}]]
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set term [$block findBTerm $name]
+  if { $term == "NULL" } {
+    set term [odb::dbBTerm_create $net $name]
+  }
+
+  # the grid generator leaves pins where the spine straps met the die edge
+  foreach pin [$term getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  $term setSigType [$net getSigType]
+  $term setIoType INOUT
+  $term setSpecial
+  foreach target $targets {
+    set best {}
+    foreach trunk [dict get $taps $name] {
+      if { $best == {} || abs([lindex $trunk 0] - $target) < abs([lindex $best 0] - $target) } {
+        set best $trunk
+      }
+    }
+    lassign $best centre width
+    foreach span [dict get $bars $name] {
+      set pin [odb::dbBPin_create $term]
+      odb::dbBox_create $pin $top_metal2 [dbu [expr {$centre - $width / 2.0}]] [dbu [lindex $span 0]] \
+        [dbu [expr {$centre + $width / 2.0}]] [dbu [lindex $span 1]]
+      $pin setPlacementStatus FIRM
+      utl::info FLW 9004 "$name tap at ($centre, [expr {([lindex $span 0] + [lindex $span 1]) / 2.0}]) um on TopMetal2"
+    }
+  }
+}

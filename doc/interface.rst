@@ -3,7 +3,7 @@ Interface
 
 This page gives what is seen at the ports and registers of ``cmap_top`` and of the
 partition ``cmap_part``. The arithmetic behind the returned values is in the
-specification, section Function. Every figure here is for ``LANES`` = 2 unless a
+specification, section Function. Every figure here is for ``LANES`` = 1, the value built, unless a
 formula in ``LANES`` is given.
 
 Top ports
@@ -566,7 +566,9 @@ Resets
 
 All resets are asserted asynchronously and released through a synchronizer of
 their own clock (``cmap_reset_sync``, two flip-flops). In test mode the
-synchronizers are bypassed.
+synchronizers of ``rst_n`` and ``ring_rst_n`` are bypassed. The TAP's is never
+bypassed, because its flip-flops are not scanned and hold ``test_mode``
+themselves.
 
 .. list-table::
    :header-rows: 1
@@ -589,7 +591,8 @@ synchronizers are bypassed.
      - the core (sweeps in flight keep their sets) and the TAP
    * - ``trst_n``
      - 2 ``tck`` cycles
-     - the TAP: IDCODE selected, ``test_mode`` low
+     - the TAP: IDCODE selected, ``test_mode`` low. It never starts a BIST
+       run, even with BIST_RUN current.
      - the core, the ring, and a BIST run, whose result is kept
 
 The minimum low times cover the two synchronizer stages and the handshake

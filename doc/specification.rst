@@ -7,7 +7,7 @@ its range and true bearing. The four map cells around that point give an
 interpolated clutter mean and threshold, the bin's output is its video less the
 mean, and a detection is flagged where the video exceeds the threshold. The bin's
 video is folded back into the same four cells by a recursive average. The block
-runs at 125 MHz in IHP SG13G2 and takes ``LANES`` bins per cycle (2 as built).
+runs at 125 MHz in IHP SG13G2 and takes ``LANES`` bins per cycle (1 as built, section Size and lanes).
 Ports, registers and protocols are in the interface page.
 
 Map

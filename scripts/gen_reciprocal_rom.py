@@ -18,16 +18,17 @@ def render():
         f"  output logic [{WIDTH - 1}:0] value",
         ");",
         "",
-        "  always_comb begin",
-        "    case (index)",
+        f"  localparam logic [{WIDTH - 1}:0] TABLE [{ENTRIES}] = '{{",
     ]
     for index in range(ENTRIES):
         value = reciprocal(index)
         assert value < 2**WIDTH
-        lines.append(f"      7'd{index}: value = {WIDTH}'d{value};")
+        separator = "," if index < ENTRIES - 1 else ""
+        lines.append(f"    {WIDTH}'d{value}{separator}")
     lines += [
-        "    endcase",
-        "  end",
+        "  };",
+        "",
+        "  assign value = TABLE[index];",
         "",
         "endmodule",
     ]

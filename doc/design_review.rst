@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice by engineers who had no part in it and were given
-only the requirements and the plan. Each finding below was worked as a concrete
-case against the plan. The fix is in the specification and interface pages as
+Two reviews of the plan, made from the requirements and the plan alone, found
+the cases below. Each was worked as a concrete case against the plan. The fix is in the specification and interface pages as
 they stand. The last column names the bench run (``+test=NAME``), assertion or
 flow run in this repository that covers the case. A case whose covering run does
 not pass yet is listed in ``signoff/pending`` or ``tb/pending``.
@@ -29,15 +28,16 @@ First review
        macros at once (512 cycles) after a core reset, a range-scale change, a
        jump of more than one cell and a BIST run. A diagonal step clears one row
        and one column.
-     - ``+test=scales`` (range-scale change, jump), ``+test=workload`` (diagonal
-       and axis steps, ``sweep_cycles``), the four-state netlist simulation
+     - ``+test=scroll`` (range-scale change, jump, row, column and diagonal
+       clears), ``+test=workload`` (``sweep_cycles``); the four-state netlist
+       simulation is not run yet
    * - R2
      - The batched update had a gain of ``Sw`` x 2^-a. At a long range scale
        ``Sw`` reached about 66 and the mean diverged.
      - high
      - The update uses the visit's weighted means through a reciprocal, with a
        gain of 2^-a per visit and saturated results.
-     - ``+test=scales`` (steady clutter at bin steps 0x0400 and 0xFFFF against
+     - ``+test=steady`` (steady clutter at bin steps 0x0400 and 0xFFFF against
        the model), ``model/test_model.py``
    * - R3
      - The partition's clock gate opened only for issued beats and ``busy``. In
@@ -48,7 +48,7 @@ First review
      - The gate is also open during reset and the clear-all, while any issued
        beat is unanswered, and for the whole BIST run.
      - ``+test=bist`` (no video, injected fault found), ``+test=resets`` (access
-       in the first cycle after reset), ``+test=stalls`` (``vin_valid`` pauses
+       in the first cycle after reset), ``+test=flow`` (``vin_valid`` pauses
        with the latency asserted)
    * - R4
      - Every chain ended on the partition's lockup latch, which passes its bit
@@ -80,7 +80,8 @@ First review
      - medium
      - North-south TopMetal2 trunks over the partitions and dense metal in the
        spine. The limit is split 1.3% top and 0.3% partition.
-     - sign-off IR at both levels (not run yet)
+     - sign-off IR at both levels (not run yet); the top's grid is in
+       ``flow/cmap_top/pdn.tcl`` and ``trunks.tcl``
    * - R8
      - Configuration switched at the next header while the previous sweep's last
        beats and flushed cells were still in the pipeline, so a sweep saw two
@@ -95,7 +96,7 @@ First review
        and the four weights summed to 252 to 256.
      - medium
      - Weights of 9 bits, the last formed as 256 minus the others.
-     - ``+test=axis`` (axis-aligned rays from a whole-cell position),
+     - ``+test=scroll`` (axis rays from whole-cell and cell-centre positions),
        ``model/test_model.py`` (sum always 256)
    * - R10
      - BIST_RUN during traffic let ``A_BIST_EN`` change beside active accesses
@@ -103,7 +104,7 @@ First review
      - medium
      - BIST_RUN drops ``vin_ready``, drains, keeps the macros idle a cycle on
        each side of ``A_BIST_EN``, and ends with the clear-all.
-     - ``+test=bist_mid``
+     - ``+test=bistmid``
 
 Second review
 -------------
@@ -125,7 +126,7 @@ Second review
      - The router sends a flush beat (``req_last`` with no active lane) once
        input has stopped. The rest of the interrupted sweep is discarded until
        the next ``vin_first``.
-     - ``+test=bist_mid``
+     - ``+test=bistmid``
    * - S2
      - A jump of two cells while ``vout_ready`` was low let ``clear_all``, a
        separate wire, overtake the previous sweep's beats, which then read the
@@ -134,7 +135,7 @@ Second review
      - A clear-all waits until the pipeline is idle (router, partitions,
        interpolator, no partition ``busy``), and the partition's clock gate
        stays open until it ends.
-     - ``+test=stalls`` (jump with the previous tail held back by
+     - ``+test=scroll`` (jump of two cells with the previous tail held back by
        ``vout_ready``)
    * - S3
      - A partition that stalled on a write-back let the others answer later
@@ -144,15 +145,18 @@ Second review
      - Latency is fixed only without stalls. The top has a response FIFO per
        partition, and the router keeps at most 16 beats outstanding up to
        ``vout``, so no FIFO can overflow.
-     - ``+test=stalls`` (one partition stalled by a write-back conflict), the
-       message model in ``model/murphi``
+     - ``+test=flow`` (one cell per bin, so partitions stall at different
+       times while the others answer), the message model in
+       ``model/murphi``. A stall on a queued write-back cannot be forced from
+       the ports (specification, Partition)
    * - S4
      - A ring write could reload the set that the previous sweep's tail still
        used while ``vout_ready`` held that tail back.
      - medium
      - A set is reloaded only at a header with the pipeline idle, so no beat or
        flushed cell of an earlier sweep remains.
-     - ``+test=config`` (second write while the tail is held back)
+     - ``+test=config`` (second write while the tail is held back), the
+       message model's faulty variant
    * - S5
      - After a core reset alone, the core fell back to default configuration
        while the ring registers kept and read back the programmed values.
@@ -160,4 +164,4 @@ Second review
      - The core asks for a complete copy of the ring registers after every core
        reset, before its clear-all and before ``vin_ready`` rises. A ring reset
        alone sends the reset values to the core as a change.
-     - ``+test=resets`` (core reset after ring writes)
+     - ``+test=config`` and ``+test=resets`` (core reset after ring writes)

@@ -379,3 +379,71 @@ unit. One large item the plan did not budget is the top's four response FIFOs
 (16 beats each), which a trial synthesis of the interpolator alone at
 ``LANES`` = 2 put at 4,096 of its 5,001 flip-flops. Nothing was padded and no
 function was cut.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is drawn in its own frame with its ports on the east edge. The
+outline follows from synthesis: the cells grow by about 17% from synthesis to
+placement (scan flip-flops, port buffers, repair), so 488,398 um2 become about
+571,000 um2, and with the four macros' 600,410 um2 at 66% the core needs about
+1.78 mm2. It is drawn near square as 1332.00 x 1334.34 um, inset 3.84 um (x) and
+3.78 um (y) in a 1339.68 x 1341.90 um block. The width must hold the column of C
+and D (2 x 191.34 + 40 = 422.7 um) and A or B (784.48 um) beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Place
+     - Pins face
+   * - C (``u_mem_c``)
+     - R90
+     - west edge, centred
+     - east, into the 40 um channel
+   * - D (``u_mem_d``)
+     - R90
+     - 40 um east of C
+     - east, into the core
+   * - A (``u_mem_a``)
+     - R0
+     - north edge, flush with the east edge
+     - south
+   * - B (``u_mem_b``)
+     - MX
+     - south edge, flush with the east edge
+     - north
+
+Halos are 6 um east and west and 20 um north and south, so 28 um of rows stay
+in the channel between C and D. Every SRAM read register is placed beside its
+``A_DOUT`` pin after global placement, because a read register placed in the
+core cost 0.6 ns of the read path's 0.9 ns. The 209 ports lie on Metal3 along
+the east edge between B and A. The grid has Metal1 rails, TopMetal1 straps of
+2.2 um every 37.8 um, VDD and VSS alternating, an odd number with one on the
+vertical centre line so that the R0 and MY copies line up, and Metal5 straps of
+2.0 um every 11.34 um over A and B to their Metal4 supply pins. C and D need no
+Metal5: their supply pins run east-west after the turn and TopMetal1 reaches
+them directly, which leaves Metal5 over the column to C's nets. Signals are
+routed on Metal2 to Metal5, with Metal1 inside the cells.
+
+Top
+~~~
+
+The die holds the four partitions around the spine: 2 x 9.6 um edge channels,
+two partitions of 1339.68 um and a 360 um spine give a width of 3058.56 um, and
+2 x 18.9 um supply channels, two partitions of 1341.90 um and an 18.9 um channel
+between them give a height of 2740.50 um, a ratio of 1.12. The spine is sized
+for the top's 0.58 mm2 of placed cells at about 56% of its rows. ``u_part_sw``
+and ``u_part_nw`` are placed R0 and ``u_part_se`` and ``u_part_ne`` MY, so every
+partition's ports face the spine.
+
+Each rail has a 6 um TopMetal1 bar in the north and south channels. A 10 um
+TopMetal2 trunk lies over every partition strap and is joined to it along its
+length, so each rail has a trunk every 75.6 um. In the spine, TopMetal1 straps of
+5 um every 12.6 um carry 5 um TopMetal2 trunks. The six taps of each rail are
+TopMetal2 pins where the trunks nearest the centres of the two partition columns
+and of the spine cross the north and south bars.

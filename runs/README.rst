@@ -1,0 +1,81 @@
+Runs
+====
+
+Each row is one flow run that decided something. Slack is at the slow corner
+with 5% OCV; before the clock tree it is taken with ideal clocks. A dash is a
+figure that the run did not reach. The records beside this page give the
+paths, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synth-lanes-2
+     - partition
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 633,956
+     - ``synth_lanes.rst``
+   * - synth-lanes-1
+     - partition
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 488,398
+     - ``synth_lanes.rst``
+   * - part-place-1 to 5
+     - partition, ``LANES`` = 2
+     - placement
+     - +0.175 to -0.254
+     - 0 to -12.1
+     - -
+     - -
+     - -
+     - -
+     - ``part_place.rst``
+   * - part-place-6
+     - partition, ``LANES`` = 2
+     - placement
+     - +0.463
+     - 0
+     - -0.587
+     - 1 edge (trial global route)
+     - -
+     - 744,022
+     - ``part_place.rst``
+   * - part-place-7
+     - partition
+     - placement
+     - +0.461
+     - 0
+     - -0.585
+     - -
+     - -
+     - 577,004
+     - ``part_place.rst``
+   * - top-place-1
+     - top
+     - placement
+     - +0.120
+     - 0
+     - +0.069
+     - -
+     - -
+     - 570,751
+     - ``top_place.rst``

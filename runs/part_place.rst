@@ -53,3 +53,16 @@ remain (-0.585 ns worst, -40.4 ns total); they wait for the clock tree, which
 advances the SRAM clocks. The floorplan check and ``signoff run --early`` passed
 (lock, exceptions, constrained and sdc: 76 of 76 items). Global routing, the
 clock tree and everything after were not run.
+
+Worst setup path of run 7, from the placed timing report::
+
+    u_mem_b.u_macro/A_CLK (RM_IHPSG13_1P_512x64_c2_bm_bist)       0.000
+    u_mem_b.u_macro/A_DOUT[51]                                     6.756
+    rebuffer5941/X (sg13g2_buf_1)                                  6.860
+    rebuffer11485/X (sg13g2_buf_1)                                 6.960
+    g_read[1].read_word[51]$_DFF_P_/D (sg13g2_sdfrbpq_1)           6.960
+    clock uncertainty -0.250, library setup time -0.329            7.421
+    slack (MET)                                                    0.461
+
+``scripts/check_floorplan.py`` was seen to fail on a copy of the placed DEF with
+``u_mem_a`` turned to FS ("u_mem_a is FS, not N", exit 1).

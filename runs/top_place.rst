@@ -34,3 +34,15 @@ by case analysis except shift, where ``clk`` has 40 ns, so the flow SDC gives
 The floorplan check (``scripts/check_floorplan_top.py``) and ``signoff run
 --early`` passed (lock, exceptions 3 of 3, constrained 33 of 33, sdc 40 of 40).
 Global routing, the clock tree and everything after were not run.
+
+Worst path of the clk group after the change (the worst slack of all groups is +0.120 ns), from the placed timing report::
+
+    vin_valid (in), input external delay                           3.200
+    ... ray generator input logic ...
+    u_ray_gen.vin_ready$_DFF_PP0_ (sg13g2_sdfrbpq_2), arrival      7.243
+    clock uncertainty -0.250, library setup time -0.351            7.399
+    slack (MET)                                                    0.156
+
+``scripts/check_floorplan_top.py`` was seen to fail on a copy of the placed DEF
+with ``u_part_ne`` placed N instead of MY, and on the 1.26 aspect ratio of an
+earlier ``LANES`` = 2 outline.

@@ -105,3 +105,45 @@ part-picture: $(PART_BUILD)/placed.def
 	mkdir -p $(ROOT)/doc/images
 	cd $(ROOT) && CMAP_LEFS="$(KIT_LEFS)" CMAP_DEF=$(PART_BUILD)/placed.def CMAP_IMAGE=doc/images/cmap_part_placed.png \
 		$(VIEW_RUN) flow/cmap_part/picture.tcl
+
+# clock tree and routing
+PART_STAGE_REPORT = cd $(ROOT) && CMAP_SDC=$(PART_SDC) PLATFORM_DIR=$(KIT_DIR) \
+	CMAP_SLOW_LIBS="$(KIT_SLOW_LIBS) $(KIT_SRAM_SLOW_LIB)" CMAP_FAST_LIBS="$(KIT_FAST_LIBS) $(KIT_SRAM_FAST_LIB)"
+
+.PHONY: part-cts part-groute part-route
+part-cts: $(PART_BUILD)/cts.def
+part-groute: $(PART_BUILD)/groute.def
+part-route: $(PART_BUILD)/routed.def
+
+$(PART_BUILD)/cts.inputs: $(PART_BUILD)/placed.def $(PART_CONFIG) $(PART_HOOKS) FORCE
+	$(call content-stamp,)
+
+$(PART_BUILD)/cts.def: $(PART_BUILD)/cts.inputs
+	$(PART_ORFS) do-cts
+	$(PART_STAGE_REPORT) CMAP_DB=$(PART_RESULTS)/4_cts.odb CMAP_PARASITICS=placement \
+		CMAP_REPORT=$(PART_BUILD)/cts_timing.txt CMAP_DEF=$@ \
+		$(PNR_RUN) flow/cmap_part/report_stage.tcl > $(PART_BUILD)/cts_report.log 2>&1 \
+		|| { tail -20 $(PART_BUILD)/cts_report.log; exit 1; }
+	grep -E "^(setup|hold|sram)" $(PART_BUILD)/cts_timing.txt
+
+$(PART_BUILD)/groute.inputs: $(PART_BUILD)/cts.def $(PART_CONFIG) $(PART_HOOKS) FORCE
+	$(call content-stamp,)
+
+$(PART_BUILD)/groute.def: $(PART_BUILD)/groute.inputs
+	$(PART_ORFS) do-5_1_grt
+	$(PART_STAGE_REPORT) CMAP_DB=$(PART_RESULTS)/5_1_grt.odb CMAP_PARASITICS=global_routing \
+		CMAP_GUIDES=$(PART_RESULTS)/route.guide CMAP_REPORT=$(PART_BUILD)/groute_timing.txt CMAP_DEF=$@ \
+		$(PNR_RUN) flow/cmap_part/report_stage.tcl > $(PART_BUILD)/groute_report.log 2>&1 \
+		|| { tail -20 $(PART_BUILD)/groute_report.log; exit 1; }
+	grep -E "^(setup|hold|sram)" $(PART_BUILD)/groute_timing.txt
+
+$(PART_BUILD)/route.inputs: $(PART_BUILD)/groute.def $(PART_CONFIG) $(PART_HOOKS) FORCE
+	$(call content-stamp,)
+
+$(PART_BUILD)/routed.def: $(PART_BUILD)/route.inputs
+	$(PART_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(PART_STAGE_REPORT) CMAP_DB=$(PART_RESULTS)/5_route.odb CMAP_PARASITICS=extraction \
+		CMAP_REPORT=$(PART_BUILD)/routed_timing.txt CMAP_DEF=$@ \
+		$(PNR_RUN) flow/cmap_part/report_stage.tcl > $(PART_BUILD)/routed_report.log 2>&1 \
+		|| { tail -20 $(PART_BUILD)/routed_report.log; exit 1; }
+	grep -E "^(setup|hold|sram)" $(PART_BUILD)/routed_timing.txt

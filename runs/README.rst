@@ -79,3 +79,13 @@ paths, the diagnosis and the fix.
      - -
      - 570,751
      - ``top_place.rst``
+   * - part-route-1
+     - partition
+     - detailed routing
+     - +0.975
+     - 0
+     - +0.091 (fast)
+     - 0
+     - 0
+     - -
+     - ``part_route.rst``

@@ -31,11 +31,12 @@ step model-tests python3 model/test_model.py
 step cases-current bash -c "rm -rf build/ci/cases && python3 scripts/gen_cases.py build/ci/cases && diff -r -q build/ci/cases tests/cases"
 
 # function at both levels
-step top-function signoff run signoff/cmap_top.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci-top-function
-step part-function signoff run signoff/cmap_part.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci-part-function
+step top-function signoff run signoff/cmap_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci-top-function
+step part-function signoff run signoff/cmap_part.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci-part-function
 
-# layout at full size, and the constraints on each placed design
-step part-layout make part-place part-check part-early
+# layout at full size (the partition through detailed routing), and the
+# constraints on each placed design
+step part-layout make part-place part-check part-early part-route
 step top-layout make top-place top-check top-early
 
 echo "$passed passed, $failed failed"

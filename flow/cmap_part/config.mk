@@ -50,3 +50,16 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(CMAP_FLOW)/repair_place.tcl
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.1
+
+# clock tree: IHP's fanout limit of 8 binds the leaves and the root
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+export PRE_CTS_TCL = $(CMAP_FLOW)/sram_clock_detach.tcl
+export POST_CTS_TCL = $(CMAP_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(CMAP_FLOW)/routing_layers.tcl
+
+# fill: no decap cells, since they break the Metal1 spacing rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

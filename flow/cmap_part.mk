@@ -70,17 +70,17 @@ $(PART_BUILD)/placed.def: $(PART_BUILD)/place.inputs
 		$(PNR_RUN) flow/cmap_part/report_place.tcl
 	grep -E "^(wns|tns|worst)" $(PART_BUILD)/placed_timing.txt
 
-# timing views and abstract for the top, one session a corner, since a session
+# timing views and abstract of the routed partition for the top, one session a corner, since a session
 # with several corners loaded gives the fast view the slow clock-to-output
 PART_ABSTRACT := $(PART_BUILD)/abstract
 KIT_TYP_LIBS ?= $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 KIT_SRAM_TYP_LIB ?= $(KIT_DIR)/lib/$(KIT_SRAM)_typ_1p20V_25C.lib
-PART_VIEW_DB ?= $(PART_RESULTS)/3_place.odb
+PART_VIEW_DB ?= $(PART_RESULTS)/5_route.odb
 
 .PHONY: part-abstract
 part-abstract: $(PART_ABSTRACT)/cmap_part_slow.lib
 
-$(PART_ABSTRACT)/cmap_part_slow.lib: $(PART_BUILD)/placed.def flow/cmap_part/abstract.tcl $(PART_SDC)
+$(PART_ABSTRACT)/cmap_part_slow.lib: $(PART_BUILD)/routed.def flow/cmap_part/abstract.tcl $(PART_SDC)
 	mkdir -p $(PART_ABSTRACT)
 	cd $(ROOT) && for corner in fast typ slow; do \
 		case $$corner in \
@@ -147,3 +147,9 @@ $(PART_BUILD)/routed.def: $(PART_BUILD)/route.inputs
 		$(PNR_RUN) flow/cmap_part/report_stage.tcl > $(PART_BUILD)/routed_report.log 2>&1 \
 		|| { tail -20 $(PART_BUILD)/routed_report.log; exit 1; }
 	grep -E "^(setup|hold|sram)" $(PART_BUILD)/routed_timing.txt
+
+# router DRC, antennas, unrouted nets and slack of the routed partition
+.PHONY: part-route-check
+part-route-check: $(PART_BUILD)/routed.def
+	cd $(ROOT) && python3 scripts/check_route.py cmap_part --metrics $(PART_BUILD)/orfs/logs/ihp-sg13g2/cmap_part/base/5_2_route.json \
+		--timing $(PART_BUILD)/routed_timing.txt --def $(PART_BUILD)/routed.def

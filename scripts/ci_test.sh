@@ -36,7 +36,7 @@ step part-function signoff run signoff/cmap_part.toml --only lock,design,bench,c
 
 # layout at full size (the partition through detailed routing), and the
 # constraints on each placed design
-step part-layout make part-place part-check part-early part-route
+step part-layout make part-place part-check part-early part-route part-route-check
 step top-layout make top-place top-check top-early
 
 echo "$passed passed, $failed failed"

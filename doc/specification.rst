@@ -447,3 +447,17 @@ length, so each rail has a trunk every 75.6 um. In the spine, TopMetal1 straps o
 5 um every 12.6 um carry 5 um TopMetal2 trunks. The six taps of each rail are
 TopMetal2 pins where the trunks nearest the centres of the two partition columns
 and of the spine cross the north and south bars.
+
+Clock tree of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's register tree is built with clusters of at most eight sinks,
+because the kit's cells allow a fanout of eight, and about 160 um between
+buffers. The eight SRAM clock pins (``A_CLK`` and ``A_BIST_CLK`` of the four
+macros) are taken off the clock net before the tree is built and driven
+afterwards by a branch of their own from the clock pin, one buffer beside the
+pin and one beside each macro. The macros therefore see the clock about 1.3 ns
+ahead of the registers at the slow corner and 0.55 ns at the fast corner, more
+than the 0.8 ns and 0.3 ns that the SRAM input hold needs. The read path gains
+the same time, and ``A_MEN`` and ``A_WEN``, whose setup is positive, keep more
+than 4 ns of slack.

@@ -32,6 +32,7 @@ TAP_PAUSE = 0x14
 TAP_IR_CAPTURE = 0x15
 READY_WATCH = 0x16
 TAP_INSTRUCTION = 0x17
+RING_HOLD = 0x18
 
 # sweep flags
 LATENCY = 1 << 0
@@ -408,6 +409,20 @@ def resets():
     for address in cm.FIELDS:
         case.read(address)
     case.sweep(headers[7], noise_video(case))
+    case.sweep(headers[8], noise_video(case))
+    case.drain()
+
+    # a header taken while ring_rst_n is held low keeps the set from before the reset
+    case.configure(bin_step=0x0600, threshold_factor=0x70, update_shift=1)
+    case.command(RING_HOLD, 1)
+    case.wait_ring(8)
+    held, _ = case.sweep(headers[7], noise_video(case))
+    case.wait_bin(held, 200)
+    case.command(RING_HOLD, 0)
+    case.ring = cm.Config()
+    case.wait_ring(40)
+    case.sync_config()
+    case.read(cm.REG_BIN_STEP)
     case.sweep(headers[8], noise_video(case))
     case.drain()
 

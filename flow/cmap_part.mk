@@ -153,3 +153,30 @@ $(PART_BUILD)/routed.def: $(PART_BUILD)/route.inputs
 part-route-check: $(PART_BUILD)/routed.def
 	cd $(ROOT) && python3 scripts/check_route.py cmap_part --metrics $(PART_BUILD)/orfs/logs/ihp-sg13g2/cmap_part/base/5_2_route.json \
 		--timing $(PART_BUILD)/routed_timing.txt --def $(PART_BUILD)/routed.def
+
+# finish, views and sign-off
+KIT_SRAM_GDS ?= $(KIT_DIR)/gds/$(KIT_SRAM).gds
+
+.PHONY: part-final
+part-final: $(PART_BUILD)/final.def
+
+$(PART_BUILD)/final.def: $(PART_BUILD)/routed.def
+	rm -f $(PART_RESULTS)/6_*
+	$(PART_ORFS) ADDITIONAL_GDS=$(KIT_SRAM_GDS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(PART_RESULTS)/6_final.odb $(PART_BUILD)/final.odb
+	cp $(PART_RESULTS)/6_final.gds $(PART_BUILD)/final.gds
+	cp $(PART_RESULTS)/6_final.def $@
+
+.PHONY: part-signoff
+part-signoff: $(PART_BUILD)/final.def
+	mkdir -p $(BUILD)/part-signoff
+	cd $(ROOT) && signoff run signoff/cmap_part.toml -j 5 --out $(BUILD)/part-signoff/full
+
+# equivalence of the routed netlist with the RTL in functional mode, since the chains are not in the RTL
+-include $(ROOT)/tools/equivalence.mk
+
+.PHONY: part-equiv
+part-equiv: $(PART_BUILD)/final.def
+	cd $(ROOT) && $(EQUIV_RUN) top=cmap_part files="$(PART_RTL)" parameters="LANES=$(PART_LANES)" \
+		liberty="$(KIT_SLOW_LIBS) $(KIT_SRAM_SLOW_LIB)" netlist=$(PART_RESULTS)/6_final.v \
+		stages=$(PART_BUILD)/synth/stages folder=$(PART_BUILD)/equiv remove=scan_out hold=scan_en=0 clock=clk

@@ -26,6 +26,11 @@ sdc = ["constraints/cmap_part/capture.sdc"]
 name = "bist"
 sdc = ["constraints/cmap_part/bist.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition holds no test-mode logic; the port is kept so that every copy matches the top's wiring"
+
 # Every port is registered here and in the top with only wire and buffers between, so each
 # level takes half the period and the channel's wire comes out of the top's half.
 [[timing.port]]

@@ -80,3 +80,53 @@ top-picture: $(TOP_BUILD)/placed.def
 	mkdir -p $(ROOT)/doc/images
 	cd $(ROOT) && CMAP_LEFS="$(KIT_LEFS) $(CMAP_PART_LEF)" CMAP_DEF=$(TOP_BUILD)/placed.def \
 		CMAP_IMAGE=doc/images/cmap_top_placed.png $(VIEW_RUN) flow/cmap_top/picture.tcl
+
+# clock tree and routing
+TOP_STAGE_REPORT = $(TOP_PNR_ENV) CMAP_SDC=$(TOP_SDC)
+TOP_LOGS := $(TOP_BUILD)/orfs/logs/ihp-sg13g2/cmap_top/base
+
+.PHONY: top-cts top-groute top-route top-route-check
+top-cts: $(TOP_BUILD)/cts.def
+top-groute: $(TOP_BUILD)/groute.def
+top-route: $(TOP_BUILD)/routed.def
+
+$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/placed.def $(TOP_SDC) $(TOP_CONFIG) $(TOP_HOOKS) FORCE
+	$(call content-stamp,)
+
+$(TOP_BUILD)/cts.def: $(TOP_BUILD)/cts.inputs
+	$(TOP_ORFS) do-cts
+	cp $(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/cts.odb
+	$(TOP_STAGE_REPORT) CMAP_DB=$(TOP_RESULTS)/4_cts.odb CMAP_PARASITICS=placement \
+		CMAP_REPORT=$(TOP_BUILD)/cts_timing.txt CMAP_DEF=$@ \
+		$(PNR_RUN) flow/cmap_top/report_stage.tcl > $(TOP_BUILD)/cts_report.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/cts_report.log; exit 1; }
+	grep -E "^(setup|hold|latency)" $(TOP_BUILD)/cts_timing.txt
+
+$(TOP_BUILD)/groute.inputs: $(TOP_BUILD)/cts.def $(TOP_CONFIG) $(TOP_HOOKS) FORCE
+	$(call content-stamp,)
+
+$(TOP_BUILD)/groute.def: $(TOP_BUILD)/groute.inputs
+	$(TOP_ORFS) do-5_1_grt
+	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_BUILD)/groute.odb
+	$(TOP_STAGE_REPORT) CMAP_DB=$(TOP_RESULTS)/5_1_grt.odb CMAP_PARASITICS=global_routing \
+		CMAP_GUIDES=$(TOP_RESULTS)/route.guide CMAP_REPORT=$(TOP_BUILD)/groute_timing.txt CMAP_DEF=$@ \
+		$(PNR_RUN) flow/cmap_top/report_stage.tcl > $(TOP_BUILD)/groute_report.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/groute_report.log; exit 1; }
+	grep -E "^(setup|hold|latency)" $(TOP_BUILD)/groute_timing.txt
+
+$(TOP_BUILD)/route.inputs: $(TOP_BUILD)/groute.def $(TOP_CONFIG) $(TOP_HOOKS) FORCE
+	$(call content-stamp,)
+
+$(TOP_BUILD)/routed.def: $(TOP_BUILD)/route.inputs
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/routed.odb
+	$(TOP_STAGE_REPORT) CMAP_DB=$(TOP_RESULTS)/5_route.odb CMAP_PARASITICS=extraction \
+		CMAP_REPORT=$(TOP_BUILD)/routed_timing.txt CMAP_DEF=$@ \
+		$(PNR_RUN) flow/cmap_top/report_stage.tcl > $(TOP_BUILD)/routed_report.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/routed_report.log; exit 1; }
+	grep -E "^(setup|hold|latency)" $(TOP_BUILD)/routed_timing.txt
+
+# router DRC, antennas, unrouted nets and slack of the routed top
+top-route-check: $(TOP_BUILD)/routed.def
+	cd $(ROOT) && python3 scripts/check_route.py cmap_top --metrics $(TOP_LOGS)/5_2_route.json \
+		--timing $(TOP_BUILD)/routed_timing.txt --def $(TOP_BUILD)/routed.def

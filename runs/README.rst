@@ -89,3 +89,34 @@ paths, the diagnosis and the fix.
      - 0
      - -
      - ``part_route.rst``
+   * - part-signoff-1
+     - partition
+     - sign-off, every mode
+     - +0.933
+     - 0
+     - +0.079 (fast)
+     - 0
+     - 0 (kit deck)
+     - -
+     - ``part_signoff.rst``
+   * - top-route-1
+     - top
+     - detailed routing
+     - -0.193
+     - -42.7
+     - +0.075 (fast)
+     - 82 edges
+     - 2
+     - -
+     - ``top_route.rst``
+   * - top-route-2
+     - top
+     - detailed routing
+     - +0.464
+     - 0
+     - +0.065 (fast)
+     - -
+     - 0
+     - 592,993
+     - ``top_route.rst``
+

@@ -34,10 +34,13 @@ step cases-current bash -c "rm -rf build/ci/cases && python3 scripts/gen_cases.p
 step top-function signoff run signoff/cmap_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci-top-function
 step part-function signoff run signoff/cmap_part.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci-part-function
 
-# layout at full size (the partition through detailed routing), and the
-# constraints on each placed design
-step part-layout make part-place part-check part-early part-route part-route-check
-step top-layout make top-place top-check top-early
+# layout at full size through detailed routing, the floorplan and early
+# constraint checks on each placed design, and the route checks
+step part-layout make part-place part-check part-early part-route part-route-check part-final
+step top-layout make top-place top-check top-early top-route top-route-check
+
+# the partition's last netlist against its RTL
+step part-equivalence make part-equiv
 
 echo "$passed passed, $failed failed"
 if ((failed)); then

@@ -69,6 +69,9 @@ if { $cmap_mode eq "flow" } {
   set_multicycle_path -setup 5 -from [get_ports scan_en]
   # scan_en: hold stays at the launching edge
   set_multicycle_path -hold 4 -from [get_ports scan_en]
+  # scan_en into the ring node's scan flip-flops: in shift, ring_clk comes from the same
+  # 25 MHz source as clk, so one shift period, not the clk-to-ring_clk crossing bound
+  set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk] 40.0
 }
 
 # The resets are asserted asynchronously and released through their own synchronizers,

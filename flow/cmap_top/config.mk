@@ -63,3 +63,15 @@ export SKIP_REPORT_METRICS = 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export CMAP_TOP_SDC := $(PROJECT_DIR)/constraints/cmap_top/cmap_top.sdc
+
+# global routing: diodes at the partitions, then the layer adjustments again
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/antennas.tcl
+# Global routing detours the clock nets in the crowded partition channels, so its estimate
+# puts registers there up to 0.9 ns late. Repair on that estimate added hold cells that cost
+# setup once routed, so timing is repaired after the tree only.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# fill: no decap cells, since they break the Metal1 spacing rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

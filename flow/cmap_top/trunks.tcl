@@ -113,6 +113,10 @@ foreach inst [$block getInsts] {
         if { [$box getTechLayer] != $top_metal1 } {
           continue
         }
+        # only full-height straps take a trunk; the short strap over the turned macros does not
+        if { [$box yMax] - [$box yMin] < 0.9 * [[$inst getMaster] getHeight] } {
+          continue
+        }
         set rect [$box getBox]
         $transform apply $rect
         lappend straps [list [$net getName] [ord::dbu_to_microns [$rect xMin]] [ord::dbu_to_microns [$rect xMax]] \

@@ -120,3 +120,8 @@ for crossings. Metal density was not checked. The rtl check settled 172 of
 15,098 compare points (``g_lane[0].p_deviation`` bits) by random cycles
 instead of by proof. The SRAMs are black boxes in drc and lvs. The IR drop
 assumes ideal supplies on the TopMetal1 pins.
+
+A second whole run with ``--record`` on the same layout wrote the partition's
+figures to ``runs/signoff.csv`` (setup slack 0.933 ns, hold slack 0.079 ns,
+33.3 mW, die 1.798 mm2) and gave the same 26 passes. With the record in place
+the verdict is open only on structure (the unstitched scan ports) and mutants.

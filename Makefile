@@ -15,3 +15,9 @@ test:
 
 model:
 	model/murphi/run.sh
+
+# every level to GDS and its whole sign-off run, partition first; outside CI
+.PHONY: signoff
+signoff:
+	$(MAKE) part-final part-equiv part-signoff
+	$(MAKE) top-final top-signoff

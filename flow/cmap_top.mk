@@ -130,3 +130,37 @@ $(TOP_BUILD)/routed.def: $(TOP_BUILD)/route.inputs
 top-route-check: $(TOP_BUILD)/routed.def
 	cd $(ROOT) && python3 scripts/check_route.py cmap_top --metrics $(TOP_LOGS)/5_2_route.json \
 		--timing $(TOP_BUILD)/routed_timing.txt --def $(TOP_BUILD)/routed.def
+
+# finish and sign-off
+KLAYOUT_RUN ?= klayout -b
+TOP_PART_GDS := $(TOP_BUILD)/cmap_part_cells.gds
+TOP_SIGNOFF := $(BUILD)/top-signoff
+TOP_SIGNOFF_THREADS := 5
+
+.PHONY: top-final top-signoff top-signoff-timing top-signoff-layout
+top-final: $(TOP_BUILD)/final.def
+
+$(TOP_PART_GDS): $(PART_BUILD)/final.def $(ROOT)/flow/cmap_top/part_gds.py
+	$(KLAYOUT_RUN) -rd kit_gds=$(KIT_DIR)/gds/sg13g2_stdcell.gds -rd part_gds=$(PART_BUILD)/final.gds \
+		-rd out_gds=$@ -r $(ROOT)/flow/cmap_top/part_gds.py
+
+# the partition's layout holds its SRAMs, so it is the only layout added to the kit's cells
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/routed.def $(TOP_PART_GDS)
+	rm -f $(TOP_RESULTS)/6_*
+	$(TOP_ORFS) ADDITIONAL_GDS=$(TOP_PART_GDS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
+		> $(TOP_BUILD)/final.log 2>&1 || { tail -30 $(TOP_BUILD)/final.log; exit 1; }
+	grep -E "ERROR|No orphan|matching GDS" $(TOP_BUILD)/final.log
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/final.odb
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+	cp $(TOP_RESULTS)/6_final.def $@
+
+top-signoff: $(TOP_BUILD)/final.def
+	cd $(ROOT) && signoff run signoff/cmap_top.toml -j $(TOP_SIGNOFF_THREADS) --out $(TOP_SIGNOFF)/full
+
+top-signoff-timing: $(TOP_BUILD)/final.def
+	cd $(ROOT) && signoff run signoff/cmap_top.toml -j $(TOP_SIGNOFF_THREADS) \
+		--only slack,electrical,clocks,sdc,constrained,exceptions --out $(TOP_SIGNOFF)/timing
+
+top-signoff-layout: $(TOP_BUILD)/final.def
+	cd $(ROOT) && signoff run signoff/cmap_top.toml -j $(TOP_SIGNOFF_THREADS) \
+		--only routing,grid,macros,placement --out $(TOP_SIGNOFF)/layout

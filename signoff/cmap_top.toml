@@ -20,6 +20,9 @@ lef = "$part_views/cmap_part.lef"
 gds = "build/cmap_part/final.gds"
 lib = { slow = "$part_views/cmap_part_slow.lib", typical = "$part_views/cmap_part_typ.lib", fast = "$part_views/cmap_part_fast.lib" }
 
+[power]
+macro_mw.cmap_part = 33.3      # each copy, the partition's own sign-off workload at the typical corner
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cmap_top/func.sdc"]

@@ -345,6 +345,12 @@ rising-edge top flip-flop beside the north pins. A lockup latch
 (``sg13g2_dllrq_1``) sits wherever a chain changes clock domain and at every
 partition boundary. No chain ends on a synchronizer's first stage.
 
+The top's ``clk`` tree follows the partitions' own insertion delay, so at the
+top's registers ``clk`` arrives about 2.7 ns after ``ring_clk`` in shift, where
+both come from one source. A lockup latch is therefore needed wherever a chain
+passes between the two clocks, in either direction. The chains are not stitched
+yet.
+
 Size and lanes
 --------------
 

@@ -207,3 +207,27 @@ Not checked
 The function and logic groups, drc, lvs, corners, parasitics, levels and
 record were not run on the top, and neither was the stricter antenna deck. The shift
 mode has no scan paths yet, since the chains are not stitched.
+
+Shift hold
+----------
+
+The 84 shift-mode hold misses were on functional inputs, which no scan
+flip-flop captures while ``scan_en`` is high. ``constraints/cmap_top/shift.sdc``
+now cuts the hold check from ``ring_clk`` registers to ``D`` pins in shift
+alone; the scan inputs and the ring node's ports keep theirs. A first version
+that cut every path from the ``ring_clk`` clock also took the hold check off
+nine ring input ports, which the constrained check failed. With the second
+version the timing groups pass in every mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Before
+     - After
+   * - slack
+     - 93 of 96 (shift hold -2.332 ns slow)
+     - 96 of 96 (setup +0.282 ns, hold +0.082 ns)
+   * - electrical, clocks, sdc, constrained, exceptions
+     - pass
+     - pass

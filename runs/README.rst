@@ -119,4 +119,24 @@ paths, the diagnosis and the fix.
      - 0
      - 592,993
      - ``top_route.rst``
+   * - top-signoff-1
+     - top
+     - sign-off groups
+     - +0.282
+     - 0
+     - -2.332 (shift)
+     - -
+     - 0
+     - 593,000
+     - ``top_signoff.rst``
+   * - top-signoff-2
+     - top
+     - sign-off timing groups
+     - +0.282
+     - 0
+     - +0.082 (fast)
+     - -
+     - -
+     - -
+     - ``top_signoff.rst``
 

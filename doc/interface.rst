@@ -139,7 +139,7 @@ Top ports
      - scan chain outputs, launched by rising-edge flip-flops
 
 ``test_mode`` is not a top port. It is driven by the TAP (instruction SCAN_MODE).
-Until the chains are stitched, ``scan_out`` is tied low.
+The chains and their lengths are listed in ``scan/cmap_top.chains``.
 
 Video transfers
 ---------------

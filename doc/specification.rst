@@ -348,8 +348,54 @@ partition boundary. No chain ends on a synchronizer's first stage.
 The top's ``clk`` tree follows the partitions' own insertion delay, so at the
 top's registers ``clk`` arrives about 2.7 ns after ``ring_clk`` in shift, where
 both come from one source. A lockup latch is therefore needed wherever a chain
-passes between the two clocks, in either direction. The chains are not stitched
-yet.
+passes between the two clocks, in either direction. Each lockup latch is open
+while the clock of the flip-flop before it is low, so its output changes half a
+period after the launch, and its reset is tied high.
+
+The chains are stitched by location during placement
+(``flow/cmap_part/scan_stitch.tcl``, ``flow/cmap_top/scan_stitch.tcl``). In the
+partition the scan flip-flops are split by height into six bands of equal
+count, one a segment. Each band is walked west along its lower half and back
+east along its upper half, so that both of its ends lie near the port edge, and
+a lockup latch is its last element before ``scan_out``. The segments hold 772
+or 773 flip-flops.
+
+At the top the clk flip-flops are cut by x into 24 strips, the 12 western
+strips for the chains of ``u_part_sw`` and ``u_part_nw`` and the rest for the
+eastern partitions, each strip sized so that its chain reaches the common
+length. A chain starts on the eight northernmost flip-flops of its strip
+(``scan_in`` is timed against ``clk``), takes one 24th of the ``ring_clk``
+flip-flops, runs south through its strip down to the height of its partition
+pins, passes a lockup latch into the partition segment, and returns north
+through the rest of the strip. The last flip-flop drives ``scan_out`` through a
+buffer. Every full chain holds 973 or 974 flip-flops, and the top has 72 lockup
+latches.
+
+The stitching scripts write the chain definitions, which are kept in
+``scan/cmap_part.chains`` and ``scan/cmap_top.chains`` and checked against every
+new placement (``make part-chains top-chains``). Each chain is a ``chain`` line
+(index, scan input, scan output, length in flip-flops) and then one line per
+element from the scan input to the scan output, closed by ``end``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Fields
+   * - ``flop``
+     - instance, cell, clock
+   * - ``lockup``
+     - instance, cell, clock of the flip-flop before it
+   * - ``segment``
+     - partition instance, segment index, length (top only)
+
+The first bit shifted in reaches the last flip-flop of the chain after as many
+shift cycles as the chain has flip-flops.
+
+A partition's scan ports are timed from lockup latches on both sides, which
+launch on the falling edge. The half period from there to the next capture is
+split evenly across the boundary, so ``scan_in`` has an input delay of three
+quarters of the period and ``scan_out`` an output delay of one quarter.
 
 Size and lanes
 --------------

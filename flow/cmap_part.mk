@@ -21,7 +21,7 @@ FORCE:
 
 PART_BUILD := $(BUILD)/cmap_part
 PART_CONFIG := $(ROOT)/flow/cmap_part/config.mk
-PART_HOOKS := $(wildcard $(ROOT)/flow/cmap_part/*.tcl)
+PART_HOOKS := $(wildcard $(ROOT)/flow/cmap_part/*.tcl) $(ROOT)/flow/scan_chains.tcl
 PART_SDC := $(ROOT)/constraints/cmap_part/cmap_part.sdc
 PART_RESULTS := $(PART_BUILD)/orfs/results/ihp-sg13g2/cmap_part/base
 PART_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROOT)/designs/cmap_part.json)
@@ -59,7 +59,7 @@ $(PART_BUILD)/floorplan.def: $(PART_BUILD)/floorplan.inputs
 	cd $(ROOT) && CMAP_DB=$(PART_RESULTS)/2_floorplan.odb CMAP_DEF=$@ $(PNR_RUN) flow/cmap_part/write_def.tcl
 
 # placement: pins, global placement, port buffers, repair, legal placement
-$(PART_BUILD)/place.inputs: $(PART_BUILD)/floorplan.def $(PART_CONFIG) $(PART_HOOKS) FORCE
+$(PART_BUILD)/place.inputs: $(PART_BUILD)/floorplan.def $(PART_SDC) $(PART_CONFIG) $(PART_HOOKS) FORCE
 	$(call content-stamp,)
 
 $(PART_BUILD)/placed.def: $(PART_BUILD)/place.inputs
@@ -180,3 +180,11 @@ part-equiv: $(PART_BUILD)/final.def
 	cd $(ROOT) && $(EQUIV_RUN) top=cmap_part files="$(PART_RTL)" parameters="LANES=$(PART_LANES)" \
 		liberty="$(KIT_SLOW_LIBS) $(KIT_SRAM_SLOW_LIB)" netlist=$(PART_RESULTS)/6_final.v \
 		stages=$(PART_BUILD)/synth/stages folder=$(PART_BUILD)/equiv remove=scan_out hold=scan_en=0 clock=clk
+
+# chain definitions, written by the stitching hook during placement and kept in scan/
+$(PART_BUILD)/cmap_part.chains: $(PART_BUILD)/placed.def
+	test -s $@
+
+.PHONY: part-chains
+part-chains: $(PART_BUILD)/cmap_part.chains
+	cmp $< $(ROOT)/scan/cmap_part.chains || { echo "scan/cmap_part.chains is not the placed partition's"; exit 1; }

@@ -1,6 +1,6 @@
 TOP_BUILD := $(BUILD)/cmap_top
 TOP_CONFIG := $(ROOT)/flow/cmap_top/config.mk
-TOP_HOOKS := $(wildcard $(ROOT)/flow/cmap_top/*.tcl) $(ROOT)/flow/cmap_top/outline.py
+TOP_HOOKS := $(wildcard $(ROOT)/flow/cmap_top/*.tcl) $(ROOT)/flow/cmap_top/outline.py $(ROOT)/flow/scan_chains.tcl
 TOP_SDC := $(ROOT)/constraints/cmap_top/cmap_top.sdc
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/ihp-sg13g2/cmap_top/base
 TOP_THREADS := 4
@@ -18,7 +18,8 @@ TOP_PART_VIEWS = CMAP_PART_LEF=$(CMAP_PART_LEF) CMAP_PART_SLOW_LIB=$(CMAP_PART_S
 	CMAP_PART_FAST_LIB=$(CMAP_PART_FAST_LIB) CMAP_PART_TYP_LIB=$(CMAP_PART_TYP_LIB)
 
 TOP_ORFS = $(ORFS_MAKE) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD)/orfs \
-	CMAP_TOP_NETLIST=$(TOP_BUILD)/synth.v $(TOP_PART_VIEWS)
+	CMAP_TOP_NETLIST=$(TOP_BUILD)/synth.v $(TOP_PART_VIEWS) \
+	CMAP_PART_CHAINS=$(PART_BUILD)/cmap_part.chains CMAP_CHAINS=$(TOP_BUILD)/cmap_top.chains
 TOP_PNR_ENV = cd $(ROOT) && PLATFORM_DIR=$(KIT_DIR) CMAP_SLOW_LIBS="$(KIT_SLOW_LIBS) $(CMAP_PART_SLOW_LIB)" \
 	CMAP_FAST_LIBS="$(KIT_FAST_LIBS) $(CMAP_PART_FAST_LIB)"
 
@@ -57,7 +58,7 @@ $(TOP_BUILD)/floorplan.def: $(TOP_BUILD)/floorplan.inputs
 	$(TOP_PNR_ENV) CMAP_DB=$(TOP_BUILD)/floorplan.odb CMAP_DEF=$@ $(PNR_RUN) flow/cmap_top/write_def.tcl
 
 # placement: global placement, port buffers, repair, legal placement
-$(TOP_BUILD)/place.inputs: $(TOP_BUILD)/floorplan.def $(TOP_SDC) $(TOP_CONFIG) $(TOP_HOOKS) FORCE
+$(TOP_BUILD)/place.inputs: $(TOP_BUILD)/floorplan.def $(TOP_SDC) $(TOP_CONFIG) $(TOP_HOOKS) $(PART_BUILD)/cmap_part.chains FORCE
 	$(call content-stamp,)
 
 $(TOP_BUILD)/placed.def: $(TOP_BUILD)/place.inputs
@@ -164,3 +165,11 @@ top-signoff-timing: $(TOP_BUILD)/final.def
 top-signoff-layout: $(TOP_BUILD)/final.def
 	cd $(ROOT) && signoff run signoff/cmap_top.toml -j $(TOP_SIGNOFF_THREADS) \
 		--only routing,grid,macros,placement --out $(TOP_SIGNOFF)/layout
+
+# chain definitions, written by the stitching hook during placement and kept in scan/
+$(TOP_BUILD)/cmap_top.chains: $(TOP_BUILD)/placed.def
+	test -s $@
+
+.PHONY: top-chains
+top-chains: $(TOP_BUILD)/cmap_top.chains
+	cmp $< $(ROOT)/scan/cmap_top.chains || { echo "scan/cmap_top.chains is not the placed top's"; exit 1; }

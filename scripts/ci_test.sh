@@ -36,8 +36,8 @@ step part-function signoff run signoff/cmap_part.toml --only lock,design,bench,c
 
 # layout at full size through detailed routing, the floorplan and early
 # constraint checks on each placed design, and the route checks
-step part-layout make part-place part-check part-early part-route part-route-check part-final
-step top-layout make top-place top-check top-early top-route top-route-check
+step part-layout make part-place part-chains part-check part-early part-route part-route-check part-final
+step top-layout make top-place top-chains top-check top-early top-route top-route-check
 
 # the partition's last netlist against its RTL
 step part-equivalence make part-equiv

@@ -32,22 +32,48 @@ names = ["test_mode"]
 reason = "the partition holds no test-mode logic; the port is kept so that every copy matches the top's wiring"
 
 # Every port is registered here and in the top with only wire and buffers between, so each
-# level takes half the period and the channel's wire comes out of the top's half.
+# level takes half the period and the channel's wire comes out of the top's half. A scan
+# output leaves a lockup latch that opens half a period after the launch, so it keeps only
+# a quarter of the period outside.
 [[timing.port]]
 name = "*"
-modes = ["func", "capture", "bist"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 25.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
 [[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
+name = "rsp_*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+[[timing.port]]
+name = "req_credit"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "busy"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "bist_fail*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the end of each scan segment, open while clk is low"
 
 [[inserted]]
 hold = { scan_en = 0 }

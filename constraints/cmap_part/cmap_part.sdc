@@ -45,3 +45,8 @@ set_input_delay {*}$outside -max $port_budget $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
 set_output_delay {*}$outside -max $port_budget [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+# Scan ports: a lockup latch on each side launches on the falling edge, so the half
+# period from there to the next capture is split evenly across the boundary.
+set_input_delay {*}$outside -max [expr {0.75 * $clk_period}] [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max [expr {0.25 * $clk_period}] [get_ports {scan_out[*]}]

@@ -36,3 +36,18 @@ foreach {name x y orientation} [list \
 if { $east_x + $part_width > $die_width } {
   utl::error FLW 9001 "partitions overrun the die: [expr {$east_x + $part_width}] against $die_width"
 }
+
+# The channel between the partition rows opens only at its ends, so every wire of a cell
+# placed in it must leave along it. A soft blockage keeps global placement out; the repeaters
+# of the video ports and legalization may still use it.
+set south_top [ord::dbu_to_microns [[[$block findInst u_part_sw] getBBox] yMax]]
+set north_bottom [ord::dbu_to_microns [[[$block findInst u_part_nw] getBBox] yMin]]
+set spine_left [ord::dbu_to_microns [[[$block findInst u_part_sw] getBBox] xMax]]
+set spine_right [ord::dbu_to_microns [[[$block findInst u_part_se] getBBox] xMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+foreach {left right} [list $core_left $spine_left $spine_right $core_right] {
+  set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $left] [ord::microns_to_dbu $south_top] \
+    [ord::microns_to_dbu $right] [ord::microns_to_dbu $north_bottom]]
+  $blockage setSoft
+}
+utl::info FLW 9004 "soft placement blockages over the channel from $south_top to $north_bottom um, spine aside"

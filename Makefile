@@ -6,6 +6,7 @@ BUILD := $(ROOT)/build
 all: part-place top-place
 
 -include tools/tools.mk
+-include tools/netsim.mk
 -include flow/cmap_part.mk
 -include flow/cmap_top.mk
 

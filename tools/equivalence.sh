@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-parameters= stages= remove= hold= clock=clk threads=4 budget=3600
+parameters= stages= remove= hold= clock=clk threads=4 budget=3600 blackbox= tie= control=on
 for word in "$@"; do
   name=${word%%=*}
   case $name in
-    top|files|parameters|liberty|netlist|stages|folder|remove|hold|clock|threads|budget) printf -v "$name" '%s' "${word#*=}" ;;
+    top|files|parameters|liberty|netlist|stages|folder|remove|hold|clock|threads|budget|blackbox|tie|control) printf -v "$name" '%s' "${word#*=}" ;;
     *) echo "equivalence.sh: unknown word '$word'" >&2; exit 4 ;;
   esac
 done
@@ -34,16 +34,40 @@ done
 for port in $remove; do
   reference_flags+=(--remove-port "$port")
 done
-gatesyn ref --top "$top" "${reference_flags[@]}" --findings "$work/in/ref.findings" \
+for module in $blackbox; do
+  reference_flags+=(--blackbox "$module")
+done
+gatesyn ref --top "$top" --threads "$threads" "${reference_flags[@]}" --findings "$work/in/ref.findings" \
   -o "$work/in/ref.v" $files > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 4; }
 
-# netlist copy with the same outputs taken off, kept as inner wires
-python3 - "$(realpath "$netlist")" "$work/in/net.v" $remove <<'EOF'
+# netlist copy with the same outputs taken off, kept as inner wires, and the box pins
+# named by tie= (MODULE.PIN) driven low in every instance of the box
+python3 - "$(realpath "$netlist")" "$work/in/net.v" "$tie" $remove <<'EOF'
 import re
 import sys
 
-source, target, *ports = sys.argv[1:]
+source, target, ties, *ports = sys.argv[1:]
 text = open(source).read()
+
+for tie in ties.split():
+    module, pin = tie.split(".")
+    instances = list(re.finditer(r"\n\s*" + re.escape(module) + r"\s+(\S+)\s*\(", text))
+    if not instances:
+        sys.exit(f"equivalence.sh: no instance of {module} in {source}")
+    for instance in reversed(instances):
+        connection = re.compile(r"\.%s\s*\(" % re.escape(pin)).search(text, instance.end())
+        if not connection or connection.start() > text.find(");", instance.end()):
+            sys.exit(f"equivalence.sh: {instance.group(1)} has no pin {pin}")
+        depth, end = 1, connection.end()
+        while depth:
+            depth += {"(": 1, ")": -1}.get(text[end], 0)
+            end += 1
+        value = text[connection.end():end - 1].strip()
+        if not (value.startswith("{") and value.endswith("}")):
+            sys.exit(f"equivalence.sh: {instance.group(1)}.{pin} is not a concatenation, so its width is unknown")
+        width = len(value.split(","))
+        text = text[:connection.end()] + "{" + ", ".join(["1'b0"] * width) + "}" + text[end - 1:]
+
 header_end = text.index(");") + 2
 header, body = text[:header_end], text[header_end:]
 for port in ports:
@@ -55,15 +79,23 @@ for port in ports:
 open(target, "w").write(header + body)
 EOF
 
+# a synthesis that kept blocks as boxes wrote stages that instantiate them undeclared, so
+# the boxes' declarations are added to each stage, or the checker reads none of them
 hints=
 if [ -n "$stages" ]; then
   cp -r "$stages" "$work/in/stages"
+  if [ -n "$blackbox" ]; then
+    for stage in "$work"/in/stages/*.v; do
+      cat "$work/in/ref.v.boxes" >> "$stage"
+    done
+  fi
   hints="hints: ['in/stages']"
 fi
 
 constants=
 if [ -n "$hold" ]; then
-  pairs=$(for pair in $hold; do printf '%s: %s, ' "${pair%%=*}" "${pair#*=}"; done)
+  read -r -a held <<< "$hold"
+  pairs=$(for pair in "${held[@]}"; do printf "'%s': %s, " "${pair%%=*}" "${pair#*=}"; done)
   constants="constants: {${pairs%, }}"
 fi
 
@@ -79,6 +111,7 @@ mode: replace
 golden_x: free
 coarse_cells: true
 clock: [$(echo $clock | sed 's/ /, /g')]
+control_rule: $control
 $constants
 $hints
 threads: $threads

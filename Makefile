@@ -22,3 +22,22 @@ model:
 signoff:
 	$(MAKE) part-final part-equiv part-signoff
 	$(MAKE) top-final top-signoff
+
+# the project's checks on the final layouts and chains, and their bad-input cases
+FINAL_CHECK_ENV = KIT_DIR=$(KIT_DIR) KIT_SRAM=$(KIT_SRAM) KIT_SLOW_LIBS="$(KIT_SLOW_LIBS)" CHECKS_WORK=$(BUILD)/final_checks \
+	PART_DEF=$(PART_BUILD)/final.def TOP_DEF=$(TOP_BUILD)/final.def PART_LEF=$(CMAP_PART_LEF)
+
+.PHONY: part-final-check top-final-check chains-check final-checks-cases
+part-final-check: $(PART_BUILD)/final.def
+	cd $(ROOT) && python3 scripts/check_final.py $< $(KIT_DIR)/lef/sg13g2_stdcell.lef $(KIT_DIR)/lef/$(KIT_SRAM).lef
+
+top-final-check: $(TOP_BUILD)/final.def
+	cd $(ROOT) && python3 scripts/check_final.py $< $(KIT_DIR)/lef/sg13g2_stdcell.lef $(CMAP_PART_LEF)
+
+chains-check: $(PART_BUILD)/final.def $(TOP_BUILD)/final.def
+	cd $(ROOT) && python3 scripts/check_chains.py --part-chains scan/cmap_part.chains --top-chains scan/cmap_top.chains \
+		--part-def $(PART_BUILD)/final.def --top-def $(TOP_BUILD)/final.def --liberty $(KIT_SLOW_LIBS) \
+		--lef $(KIT_DIR)/lef/$(KIT_SRAM).lef $(CMAP_PART_LEF)
+
+final-checks-cases: $(PART_BUILD)/final.def $(TOP_BUILD)/final.def
+	cd $(ROOT) && $(FINAL_CHECK_ENV) scripts/test_final_checks.sh all

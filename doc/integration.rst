@@ -69,9 +69,12 @@ Scan
 
 Scan mode is entered through the TAP: shift instruction SCAN_MODE (0b0100) and
 keep it current while the chains are used. ``scan_en`` high shifts, low
-captures. The 24 chains run from ``scan_in[i]`` to ``scan_out[i]``. The chain
-definitions (length and order of every chain) are not generated yet, because the
-chains are not stitched.
+captures. The 24 chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 973
+or 974 flip-flops each. Drive ``clk`` and ``ring_clk`` from one shift clock of
+at most 25 MHz. The order of every chain is in ``scan/cmap_top.chains``, with
+each partition segment in ``scan/cmap_part.chains`` (format in the
+specification, section Test). The cell named beside each flip-flop is the one
+at stitching, and repair may have changed its drive strength since.
 
 Physical
 --------

@@ -28,7 +28,7 @@ step() {
 
 # reference model and generated cases
 step model-tests python3 model/test_model.py
-step cases-current bash -c "rm -rf build/ci/cases && python3 scripts/gen_cases.py build/ci/cases && diff -r -q build/ci/cases tests/cases"
+step cases-current bash -c "rm -rf build/ci/cases && python3 scripts/gen_cases.py build/ci/cases && diff -r -q -x final_checks -x scan_chains build/ci/cases tests/cases"
 
 # function at both levels
 step top-function signoff run signoff/cmap_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci-top-function
@@ -39,8 +39,15 @@ step part-function signoff run signoff/cmap_part.toml --only lock,design,bench,c
 step part-layout make part-place part-chains part-check part-early part-route part-route-check part-final
 step top-layout make top-place top-chains top-check top-early top-route top-route-check
 
-# the partition's last netlist against its RTL
+# shift, BIST and four-state runs of the final netlists of both levels
+step netlist-sim make top-final netlist-chains-test netlist-sim
+
+# final layouts against the floorplan and scan targets, and the checks on bad inputs
+step final-checks make part-final-check top-final-check chains-check final-checks-cases
+
+# the last netlist of each level against its RTL, and a changed copy that must fail
 step part-equivalence make part-equiv
+step top-equivalence make top-equiv top-equiv-fault
 
 echo "$passed passed, $failed failed"
 if ((failed)); then

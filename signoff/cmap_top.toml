@@ -19,6 +19,7 @@ name = "cmap_part"
 lef = "$part_views/cmap_part.lef"
 gds = "build/cmap_part/final.gds"
 lib = { slow = "$part_views/cmap_part_slow.lib", typical = "$part_views/cmap_part_typ.lib", fast = "$part_views/cmap_part_fast.lib" }
+report = "build/part-signoff/full/report.json"   # the partition's own whole run, whose drc and lvs passed on this GDS
 
 [power]
 macro_mw.cmap_part = 33.3      # each copy, the partition's own sign-off workload at the typical corner

@@ -100,9 +100,12 @@ set lockups 0
 set wire_length 0.0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set strip [dict get $route $chain strip]
+  # the strip's 16 northernmost flip-flops open and close the chain beside the pins
   set by_height [lsort -real -decreasing -index 2 $strip]
-  set opening [scan_serpentine [lrange $by_height 0 7] $band down]
-  set strip [lsort -real -index 1 [lrange $by_height 8 end]]
+  set north [lsort -real -index 1 [lrange $by_height 0 15]]
+  set opening [scan_serpentine [lrange $north 0 7] $band down]
+  set closing [scan_serpentine [lrange $north 8 end] $band up]
+  set strip [lsort -real -index 1 [lrange $by_height 16 end]]
   set half [expr {[llength $strip] / 2}]
   set pin_y [dict get $route $chain pin_y]
   set head {}
@@ -114,7 +117,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       lappend below $item
     }
   }
-  set tail [concat [scan_serpentine $below $band down] [scan_serpentine [lrange $strip $half end] $band up]]
+  set tail [concat [scan_serpentine $below $band down] [scan_serpentine [lrange $strip $half end] $band up] $closing]
   # The chain opens on the strip's northernmost clk flip-flops, since scan_in is timed
   # against clk, and then takes its ring_clk share.
   set runs [list \

@@ -1,0 +1,3 @@
+# applies to: part-chains
+# expect: scan_out[0] is driven from
+0,/^lockup /{/^lockup /d}

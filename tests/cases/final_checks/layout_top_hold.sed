@@ -1,0 +1,3 @@
+# applies to: top-def
+# expect: of the cell area, limit 2%
+s/^\( *- \)rebuffer\([0-9]*\) /\1hold9\2 /

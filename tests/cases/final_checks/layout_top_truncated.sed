@@ -1,0 +1,3 @@
+# applies to: top-def
+# expect: no END DESIGN line
+$d

@@ -1,5 +1,6 @@
 include = "signoff/cmap_top.limits.toml"
 design = "$design"
+patience = 2
 
 [vars]
 design = "design.json"
@@ -41,12 +42,56 @@ name = "bist"
 sdc = ["constraints/cmap_top/bist.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_part_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops replace the plain ones after the floorplan; chains are stitched after placement"
+reason = "scan flip-flops replace the plain ones after the floorplan; chains are stitched after placement, so each partition's scan inputs come from a lockup latch in place of the ports, and with scan_en low they feed nothing"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain changes clock and before each partition segment, open while their clock is low"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_ctrl.done", "u_ring.core_need", "u_ring.u_config_handshake.acknowledge", "u_ring.u_config_handshake.request", "u_ring.u_status_handshake.acknowledge", "u_ring.u_status_handshake.request", "u_tap.bist_run"]
+reason = "single-bit levels and toggles, each into a two-flip-flop cmap_sync of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_config_handshake.transfer", "u_ring.u_status_handshake.transfer"]
+reason = "configuration and status words held in the sending domain from the request until its acknowledge, and taken only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_ctrl.result_fail", "u_bist_ctrl.result_first"]
+to = ["u_tap.data_shift"]
+reason = "BIST results stay fixed once done is set; the TAP captures them only while its synchronized copy of done is high"
+
+# resets: asserted at once, released through a synchronizer; in capture the tester drives them
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync_core.u_release.stage", "u_reset_sync_core.u_release.sync_out"]
+modes = ["func", "bist"]
+reason = "core reset release synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset_sync_ring.u_release.stage", "u_reset_sync_ring.u_release.sync_out"]
+modes = ["func", "bist"]
+reason = "ring reset release synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_reset_sync_tap.u_release.stage", "u_reset_sync_tap.u_release.sync_out"]
+reason = "TAP reset release synchronizer, never bypassed"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "with SCAN_MODE current the reset synchronizers are bypassed, so the tester drives the core and ring resets of every register directly"

@@ -1,6 +1,6 @@
 # Twenty-four chains by location, after global placement. Chain i takes scan_in[i], the
-# clk flip-flops of a strip of the spine on the way south to its partition's segment, with
-# a share of the ring_clk ones near the start, then the rest of the strip back north to
+# clk flip-flops of a strip of the spine on the way south to its partition's segment, then
+# the rest of the strip back north with a share of the ring_clk ones near the end, to
 # scan_out[i].
 # Strips are cut by count, so that every full chain has the same length.
 source [file join [file dirname [info script]] .. scan_chains.tcl]
@@ -58,8 +58,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # top flip-flops and each chain's share
 set found [scan_flops_by_clock {ring_clk clk}]
 set ring_flops [lsort -real -index 1 [dict get $found ring_clk]]
-set core_flops [lsort -real -index 1 [dict get $found clk]]
-set total [expr {[llength $ring_flops] + [llength $core_flops]}]
+set core_flops [dict get $found clk]
+
+# the northernmost clk flip-flops, two a chain, open and close the chains beside the pins
+set by_height {}
+set synchronizers {}
+foreach item [lsort -real -decreasing -index 2 $core_flops] {
+  if { [string match *sync* [lindex $item 0]] } {
+    lappend synchronizers $item
+  } else {
+    lappend by_height $item
+  }
+}
+set ends [lsort -real -index 1 [lrange $by_height 0 [expr {2 * $chain_count - 1}]]]
+set core_flops [lsort -real -index 1 [concat [lrange $by_height [expr {2 * $chain_count}] end] $synchronizers]]
+set total [expr {[llength $ring_flops] + [llength $core_flops] + [llength $ends]}]
 foreach segment [dict keys $segment_length] {
   set total [expr {$total + 4 * [dict get $segment_length $segment]}]
 }
@@ -81,13 +94,15 @@ for {set position 0} {$position < $chain_count} {incr position} {
   set top_length [expr {$length - [dict get $segment_length [dict get $route $chain segment]]}]
   set ring_end [expr {($position + 1) * $ring_count / $chain_count}]
   set ring [lrange $ring_flops $ring_start [expr {$ring_end - 1}]]
-  set core_end [expr {$core_start + $top_length - [llength $ring]}]
+  set core_end [expr {$core_start + $top_length - [llength $ring] - 2}]
   set strip [lsort -real -index 1 [lrange $core_flops $core_start [expr {$core_end - 1}]]]
   set ring_start $ring_end
   set core_start $core_end
   dict set route $chain length $length
   dict set route $chain ring $ring
   dict set route $chain strip $strip
+  dict set route $chain opening [list [lindex $ends [expr {2 * $position}]]]
+  dict set route $chain closing [list [lindex $ends [expr {2 * $position + 1}]]]
 }
 if { $core_start != [llength $core_flops] } {
   error "scan_stitch: $core_start of [llength $core_flops] clk flip-flops placed in chains"
@@ -100,12 +115,8 @@ set lockups 0
 set wire_length 0.0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set strip [dict get $route $chain strip]
-  # the strip's 16 northernmost flip-flops open and close the chain beside the pins
-  set by_height [lsort -real -decreasing -index 2 $strip]
-  set north [lsort -real -index 1 [lrange $by_height 0 15]]
-  set opening [scan_serpentine [lrange $north 0 7] $band down]
-  set closing [scan_serpentine [lrange $north 8 end] $band up]
-  set strip [lsort -real -index 1 [lrange $by_height 16 end]]
+  set opening [dict get $route $chain opening]
+  set closing [dict get $route $chain closing]
   set half [expr {[llength $strip] / 2}]
   set pin_y [dict get $route $chain pin_y]
   set head {}
@@ -117,15 +128,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       lappend below $item
     }
   }
-  set tail [concat [scan_serpentine $below $band down] [scan_serpentine [lrange $strip $half end] $band up] $closing]
-  # The chain opens on the strip's northernmost clk flip-flops, since scan_in is timed
-  # against clk, and then takes its ring_clk share.
+  set tail [concat [scan_serpentine $below $band down] [scan_serpentine [lrange $strip $half end] $band up]]
+  # Both ends of the chain are clk flip-flops, since the scan pins are timed against clk,
+  # and so is the flip-flop before the partition. The ring_clk share comes on the way back,
+  # just before the closing run beside the pins.
   set runs [list \
-    [list flops clk [scan_end_clear $opening]] \
-    [list flops ring_clk [scan_end_clear [scan_serpentine [dict get $route $chain ring] $band down]]] \
-    [list flops clk [scan_end_clear [scan_serpentine $head $band down]]] \
+    [list flops clk [scan_end_clear [concat $opening [scan_serpentine $head $band down]]]] \
     [list part] \
-    [list flops clk [scan_end_clear $tail]]]
+    [list flops clk [scan_end_clear $tail]] \
+    [list flops ring_clk [scan_end_clear [scan_serpentine [dict get $route $chain ring] $band up]]] \
+    [list flops clk [scan_end_clear $closing]]]
 
   set part [dict get $route $chain part]
   set segment [dict get $route $chain segment]

@@ -500,6 +500,23 @@ length, so each rail has a trunk every 75.6 um. In the spine, TopMetal1 straps o
 TopMetal2 pins where the trunks nearest the centres of the two partition columns
 and of the spine cross the north and south bars.
 
+The channel between the partition rows holds three rows, so four Metal1 rails
+run 1,340 um from the core edge to the spine on each side. Each rail has a 2 um
+TopMetal1 strap over it, west and east of the spine straps. The straps are
+1.78 um apart, which is the 3.78 um row height less their width, and 2.8 um
+from the partition outlines. Every trunk that crosses a strap of its own net,
+one every 75.6 um, is joined to it by five TopVia2 cuts. A via stack of one row
+of cuts (six on Via1 to Via4 and two on TopVia1, about 2.5 um long) takes the
+strap down to its rail at the core edge and at joins at most 150 um apart. No
+stack lies within 600 um of the spine straps, because the channel's wires
+converge on the spine there and a stack takes one Metal3 and three Metal5
+tracks of the 45 on each layer. The rails of that stretch are fed from both
+ends. The rows of the channel draw 0.52 mW west of the spine and 0.38 mW east
+of it (run top-ir-3), up to 0.24 uA per um of one rail along that stretch. On a
+rail of 0.31 ohm per um the stretch adds about 3.3 mV to the 5 to 6 mV of the
+trunks, and 150 um between stacks adds under 0.2 mV. The edge channels hold no
+rows and need no straps.
+
 Clock tree of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

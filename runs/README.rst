@@ -139,4 +139,33 @@ paths, the diagnosis and the fix.
      - -
      - -
      - ``top_signoff.rst``
-
+   * - top-ir-1
+     - top
+     - global routing (failed)
+     - -
+     - -
+     - -
+     - 101 nets against 97 tracks
+     - -
+     - -
+     - ``top_ir.rst``
+   * - top-ir-2
+     - top
+     - sign-off power and ir
+     - +0.594 (routed)
+     - 0
+     - +0.012 (fast, routed)
+     - -
+     - 0
+     - 590,302
+     - ``top_ir.rst``
+   * - top-ir-3
+     - top
+     - sign-off groups
+     - +0.228
+     - 0
+     - +0.079 (fast)
+     - -
+     - 0
+     - 593,623
+     - ``top_ir.rst``

@@ -25,6 +25,12 @@ report = "build/part-signoff/full/report.json"   # the partition's own whole run
 [power]
 macro_mw.cmap_part = 33.3      # each copy, the partition's own sign-off workload at the typical corner
 
+# the six taps of each rail, at the centres of the TopMetal2 pins that flow/cmap_top/trunks.tcl places
+sources.VDD = [["TopMetal2", 641.64, 5.4], ["TopMetal2", 1533.08, 5.4], ["TopMetal2", 2341.32, 5.4],
+               ["TopMetal2", 641.64, 2735.1], ["TopMetal2", 1533.08, 2735.1], ["TopMetal2", 2341.32, 2735.1]]
+sources.VSS = [["TopMetal2", 679.44, 13.4], ["TopMetal2", 1520.48, 13.4], ["TopMetal2", 2379.12, 13.4],
+               ["TopMetal2", 679.44, 2727.1], ["TopMetal2", 1520.48, 2727.1], ["TopMetal2", 2379.12, 2727.1]]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cmap_top/func.sdc"]

@@ -35,6 +35,9 @@ export SPINE_STRAP_WIDTH = 5.0
 export SPINE_STRAP_STEP = 12.6
 export TRUNK_WIDTH = 10.0
 export BAR_WIDTH = 6.0
+export CHANNEL_STRAP_WIDTH = 2.0
+export CHANNEL_STACK_KEEPOUT = 600.0
+export CHANNEL_STACK_PITCH = 150.0
 export SCAN_FLOPS = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
   sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
 export MIN_ROUTING_LAYER = Metal2

@@ -150,6 +150,109 @@ dict for {centre trunk} $trunks {
   dict lappend taps $name [list $centre $width]
 }
 
+# The four Metal1 rails of the channel between the partition rows run 1,340 um on each
+# side of the spine. Each gets a TopMetal1 strap of its own west and east of the spine
+# straps, joined to the trunks of its net that cross it and taken down to the rail by
+# via stacks.
+set rails {}
+foreach name {VDD VSS} {
+  foreach wire [[$block findNet $name] getSWires] {
+    foreach box [$wire getWires] {
+      if { [$box isVia] || [[$box getTechLayer] getName] != "Metal1" } {
+        continue
+      }
+      if { [ord::dbu_to_microns [$box xMin]] >= $spine_left } {
+        continue
+      }
+      lappend rails [list $name [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+  }
+}
+
+# outer edges of the spine straps
+set spine_strap_left $spine_right
+set spine_strap_right $spine_left
+foreach strap $straps {
+  lassign $strap name x1 x2
+  if { $x1 >= $spine_left && $x2 <= $spine_right } {
+    set spine_strap_left [expr {min($spine_strap_left, $x1)}]
+    set spine_strap_right [expr {max($spine_strap_right, $x2)}]
+  }
+}
+
+# via stack of one row of cuts, with the grid generator's enclosures on a 0.44 um rail
+set stack_width 2.5
+set stack_vias {}
+foreach {rule layers cut spacing enclosure} {
+  via1Array {Metal1 Via1 Metal2} 0.19 0.22 {0.05 0.125 0.005 0.05}
+  via2Array {Metal2 Via2 Metal3} 0.19 0.22 {0.005 0.05 0.05 0.005}
+  via3Array {Metal3 Via3 Metal4} 0.19 0.22 {0.05 0.005 0.005 0.05}
+  via4Array {Metal4 Via4 Metal5} 0.19 0.22 {0.005 0.05 0.05 0.005}
+  viagen56 {Metal5 TopVia1 TopMetal1} 0.42 0.42 {0.1 0.1 0.61 0.42}
+} {
+  lassign $layers bottom cut_layer top
+  lassign $enclosure bottom_x bottom_y top_x top_y
+  set columns [expr {int(floor(($stack_width - 2 * max($bottom_x, $top_x) + $spacing) / ($cut + $spacing)))}]
+  set via [odb::dbVia_create $block "channel_${bottom}_${top}_1x${columns}"]
+  $via setViaGenerateRule [$tech findViaGenerateRule $rule]
+  set params [odb::new_dbViaParams]
+  $params setBottomLayer [$tech findLayer $bottom]
+  $params setCutLayer [$tech findLayer $cut_layer]
+  $params setTopLayer [$tech findLayer $top]
+  $params setXCutSize [dbu $cut]
+  $params setYCutSize [dbu $cut]
+  $params setXCutSpacing [dbu $spacing]
+  $params setYCutSpacing [dbu $spacing]
+  $params setXBottomEnclosure [dbu $bottom_x]
+  $params setYBottomEnclosure [dbu $bottom_y]
+  $params setXTopEnclosure [dbu $top_x]
+  $params setYTopEnclosure [dbu $top_y]
+  $params setNumCutRows 1
+  $params setNumCutCols $columns
+  $via setViaParams $params
+  lappend stack_vias $via
+}
+
+set channel_strap_width $::env(CHANNEL_STRAP_WIDTH)
+set channel_clearance 2.0
+
+# The channel's wires converge on the spine and fill its horizontal tracks there. A stack
+# takes four of them, so none is placed within CHANNEL_STACK_KEEPOUT of the spine straps,
+# and the rails there are fed from the spine and from the last stack. Elsewhere a stack is
+# placed under a join at most every CHANNEL_STACK_PITCH, counted from the core edge.
+set stack_keepout $::env(CHANNEL_STACK_KEEPOUT)
+set stack_pitch $::env(CHANNEL_STACK_PITCH)
+set centres [lsort -real [dict keys $trunks]]
+foreach rail $rails {
+  lassign $rail name rail_left rail_right rail_y
+  set net [$block findNet $name]
+  set west_end [expr {$spine_strap_left - $channel_clearance}]
+  set east_end [expr {$spine_strap_right + $channel_clearance}]
+  foreach {x1 x2 edge spine_end order} [list $rail_left $west_end [expr {$rail_left + 2.0}] $west_end $centres \
+      $east_end $rail_right [expr {$rail_right - 2.0}] $east_end [lreverse $centres]] {
+    draw $net $top_metal1 $x1 [expr {$rail_y - $channel_strap_width / 2.0}] \
+      $x2 [expr {$rail_y + $channel_strap_width / 2.0}]
+    set stacks [list $edge]
+    foreach centre $order {
+      lassign [dict get $trunks $centre] trunk_name width
+      if { $trunk_name != $name || $centre - $width / 2.0 < $x1 || $centre + $width / 2.0 > $x2 } {
+        continue
+      }
+      place_via $net [via_array [cuts_across $channel_strap_width] [cuts_across $width]] $centre $rail_y
+      if { abs($centre - $spine_end) >= $stack_keepout && abs($centre - [lindex $stacks end]) >= $stack_pitch } {
+        lappend stacks $centre
+      }
+    }
+    foreach x $stacks {
+      foreach via $stack_vias {
+        place_via $net $via $x $rail_y
+      }
+    }
+    utl::info FLW 9005 "$name channel strap at y $rail_y um from x $x1 to $x2 um, [llength $stacks] via stacks"
+  }
+}
+
 # Six taps a rail, three on each of the north and south edges: on the trunks nearest the
 # middle of each partition column and of the spine, where they cross their own bar.
 set column_width [expr {$spine_left - [ord::dbu_to_microns [[[$block findInst u_part_sw] getBBox] xMin]]}]

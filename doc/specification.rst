@@ -341,7 +341,8 @@ they hold ``test_mode`` during shift. Each partition holds six chain segments of
 equal length. Top chain ``i`` runs from ``scan_in[i]`` through part of its top
 segment, through segment ``i mod 6`` of partition ``i / 6``, and through the rest
 of its top segment to ``scan_out[i]``. Every chain begins and ends on a
-rising-edge top flip-flop beside the north pins. A lockup latch
+rising-edge top flip-flop beside the north pins, that is within 180 um (half
+the spine's width) of the north edge. A lockup latch
 (``sg13g2_dllrq_1``) sits wherever a chain changes clock domain and at every
 partition boundary. No chain ends on a synchronizer's first stage.
 
@@ -442,7 +443,7 @@ The partition is drawn in its own frame with its ports on the east edge. The
 outline follows from synthesis: the cells grow by about 17% from synthesis to
 placement (scan flip-flops, port buffers, repair), so 488,398 um2 become about
 571,000 um2, and with the four macros' 600,410 um2 at 66% the core needs about
-1.78 mm2. It is drawn near square as 1332.00 x 1334.34 um, inset 3.84 um (x) and
+1.78 mm2, and the placed and final layouts must stay within 2 points of 66%. It is drawn near square as 1332.00 x 1334.34 um, inset 3.84 um (x) and
 3.78 um (y) in a 1339.68 x 1341.90 um block. The width must hold the column of C
 and D (2 x 191.34 + 40 = 422.7 um) and A or B (784.48 um) beside it.
 
@@ -493,6 +494,11 @@ for the top's 0.58 mm2 of placed cells at about 56% of its rows. ``u_part_sw``
 and ``u_part_nw`` are placed R0 and ``u_part_se`` and ``u_part_ne`` MY, so every
 partition's ports face the spine.
 
+The channel between the partition rows opens only at its two ends, because the
+partitions block Metal1 to Metal5. A soft placement blockage covers it on both
+sides of the spine, so global placement puts no logic there and its tracks are
+left to the wires that must run along it (the video ports and their repeaters).
+
 Each rail has a 6 um TopMetal1 bar in the north and south channels. A 10 um
 TopMetal2 trunk lies over every partition strap and is joined to it along its
 length, so each rail has a trunk every 75.6 um. In the spine, TopMetal1 straps of
@@ -530,3 +536,34 @@ ahead of the registers at the slow corner and 0.55 ns at the fast corner, more
 than the 0.8 ns and 0.3 ns that the SRAM input hold needs. The read path gains
 the same time, and ``A_MEN`` and ``A_WEN``, whose setup is positive, keep more
 than 4 ns of slack.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``d55e7a7``. From there on an RTL change needs a
+reason from a report, a review finding or a failing test, named in its commit.
+The outlines that the 66% utilization of the partition gives, and that every
+layout since has used, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - ``die_area_um2``
+     - Core (um2)
+     - Final utilization
+   * - ``cmap_part``
+     - 1339.68 x 1341.90
+     - 1,797,717
+     - 1,777,341
+     - 67.3% (cells and macros, fill aside)
+   * - ``cmap_top``
+     - 3058.56 x 2740.50
+     - 8,381,984
+     - 8,214,478
+     - 94.8% with the partitions
+
+The partition's final figure is that of ``make part-final-check`` on the routed
+layout, which grew by 1.1 points from placement with the clock tree, hold
+buffers and antenna diodes.

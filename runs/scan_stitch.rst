@@ -111,3 +111,17 @@ with 5% OCV. The chains add about 76 mm of wire between flip-flops in each
 partition and 159 mm at the top, where each chain runs the height of the spine
 twice. Shift timing was not judged here: the sign-off runs time it in the
 ``shift`` mode.
+
+Later changes
+-------------
+
+The project's chain check on the final layouts found four top chains ending
+329 to 393 um from the north edge, against the 180 um the specification allows,
+because their strips held no flip-flop near the pins. The sign-off crossings
+check then found two chains that reached their partition straight from a
+``ring_clk`` lockup latch, a crossing into the partition's ``clk`` input. The
+48 northernmost ``clk`` flip-flops outside the synchronizers are now taken first,
+two for each chain in strip order, as its first and last element, and the
+``ring_clk`` share sits on the way back, just before the last flip-flop. Every
+chain now begins and ends within 144 um of the north edge, the flip-flop before
+each partition is on ``clk``, and the top has 72 lockup latches.

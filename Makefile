@@ -9,6 +9,8 @@ all: part-place top-place
 -include tools/netsim.mk
 -include flow/cmap_part.mk
 -include flow/cmap_top.mk
+-include flow/flat.mk
+-include flow/power.mk
 
 .PHONY: test model
 test:
@@ -22,6 +24,7 @@ model:
 signoff:
 	$(MAKE) part-final part-equiv part-signoff
 	$(MAKE) top-final top-signoff
+	$(MAKE) flat-timing peak-power
 
 # the project's checks on the final layouts and chains, and their bad-input cases
 FINAL_CHECK_ENV = KIT_DIR=$(KIT_DIR) KIT_SRAM=$(KIT_SRAM) KIT_SLOW_LIBS="$(KIT_SLOW_LIBS)" CHECKS_WORK=$(BUILD)/final_checks \

@@ -27,41 +27,23 @@
     "sync": false
   },
   "bench": {
-    "top": "cmap_tb",
+    "top": "cmap_part_tb",
     "files": [
-      "rtl/cmap_sync.sv",
-      "rtl/cmap_reset_sync.sv",
-      "rtl/cmap_ring_handshake.sv",
-      "rtl/cmap_ring.sv",
-      "rtl/cmap_tap.sv",
-      "rtl/cmap_bist_ctrl.sv",
-      "rtl/cmap_core_bist.sv",
-      "rtl/cmap_fifo.sv",
-      "rtl/cmap_sine_rom.sv",
-      "rtl/cmap_ray_gen.sv",
-      "rtl/cmap_scroll.sv",
-      "rtl/cmap_router.sv",
-      "rtl/cmap_interp.sv",
-      "rtl/cmap_core_ctrl.sv",
-      "rtl/cmap_top.sv",
       "tb/cmap_tb_pkg.sv",
-      "tb/cmap_tb.sv"
+      "tb/cmap_part_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 4,
-    "instance": "dut.u_part_sw",
     "plusargs": [
-      "+test=workload",
-      "+test=bist",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=scroll",
-      "+test=steady",
-      "+test=config",
-      "+test=flow",
-      "+test=bistmid"
+      "+test=part_workload",
+      "+test=part_sweeps",
+      "+test=part_fill",
+      "+test=part_replay",
+      "+test=part_bist",
+      "+test=part_resets +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -38,7 +38,9 @@ First review
      - The update uses the visit's weighted means through a reciprocal, with a
        gain of 2^-a per visit and saturated results.
      - ``+test=steady`` (steady clutter at bin steps 0x0400 and 0xFFFF against
-       the model), ``model/test_model.py``
+       the model), ``model/test_model.py``, and the partition testbench's
+       ``+test=part_sweeps`` and ``+test=part_replay`` (saturated means,
+       deviations and thresholds)
    * - R3
      - The partition's clock gate opened only for issued beats and ``busy``. In
        bist mode with no video the macros got no clock and BIST_STATUS read 16
@@ -148,7 +150,8 @@ Second review
      - ``+test=flow`` (one cell per bin, so partitions stall at different
        times while the others answer), the message model in
        ``model/murphi``. A stall on a queued write-back cannot be forced from
-       the ports (specification, Partition)
+       the top's ports (specification, Partition). The partition testbench
+       forces it on the request bus (``+test=part_fill``, ``+test=part_replay``)
    * - S4
      - A ring write could reload the set that the previous sweep's tail still
        used while ``vout_ready`` held that tail back.

@@ -10,6 +10,9 @@ gds = "build/cmap_part/final.gds"
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["tb/cmap_sram_model.sv"]
 
+[power]
+workload = "test=part_bist"    # the BIST run draws more than the river-bank workload (runs/peak_power.rst)
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cmap_part/func.sdc"]

@@ -23,7 +23,7 @@ lib = { slow = "$part_views/cmap_part_slow.lib", typical = "$part_views/cmap_par
 report = "build/part-signoff/full/report.json"   # the partition's own whole run, whose drc and lvs passed on this GDS
 
 [power]
-macro_mw.cmap_part = 33.3      # each copy, the partition's own sign-off workload at the typical corner
+workload = "test=bist"         # the BIST run draws more than the river-bank workload (runs/peak_power.rst)
 
 # the six taps of each rail, at the centres of the TopMetal2 pins that flow/cmap_top/trunks.tcl places
 sources.VDD = [["TopMetal2", 641.64, 5.4], ["TopMetal2", 1533.08, 5.4], ["TopMetal2", 2341.32, 5.4],

@@ -274,3 +274,33 @@ top's SPEF annotates the same net up to the pin, so a port net missing from
 the partition's extraction is not found. Slew, capacitance and fanout limits,
 pulse widths and crosstalk were not checked flat. The stitched top's figures
 rest on a slack-only sign-off run, not on a whole or timing-group run.
+
+Run on the signed-off layouts
+-----------------------------
+
+``make flat-timing`` was run again on the outputs of part-signoff-3 and
+top-signoff-3 (commit ``4f09901`` layouts). It passed every mode at both
+corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow
+     - Hold, fast
+   * - func, bist
+     - +0.328
+     - +0.045
+   * - capture
+     - +0.144
+     - +0.045
+   * - shift
+     - +15.804
+     - +0.045
+
+Capture's worst setup path crosses the boundary and is 0.265 ns worse flat than
+in the top's own run with the partition's views. One inverter of the top
+(``_37805_``) drives a net with no load and so has no extracted wire; the script
+now lists such drivers apart instead of counting them as missing parasitics.
+Partition registers are reached 24 to 72 ps ahead of the top's at the slow
+corner and 24 to 36 ps ahead at the fast corner.

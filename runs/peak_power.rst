@@ -276,3 +276,15 @@ figures are therefore estimates. The power at the slow and fast corners, the
 peak over windows shorter than a sweep or a march, the scan shift and
 capture modes, the resets, and the drop itself at either run were not
 measured. The netlists measured predate the RTL of commit ``d55e7a7``.
+
+Run on the signed-off layouts
+-----------------------------
+
+``make peak-power`` was run again after both whole sign-off runs, with both
+configurations taking the BIST run as their power workload. It passed: the BIST
+run is the larger for a partition (1.46 times over the run, 2.43 times over the
+march) and for the whole block (1.32 and 2.07 times), and both configurations
+name it. The top's own logic alone draws 1.22 times more in the workload run
+(26.8 against 22.0 mW by these figures), about 5 mW that the top's drop does not
+see. Sign-off measured 64.5 mW for a partition in its BIST run and 291.6 mW for
+the whole block.

@@ -41,6 +41,8 @@ def read_session(path):
                                                 "max": float(words[7]), "mean": float(words[9])}
         elif words[0] == "skew":
             session["skew"][words[1]] = (float(words[3]), float(words[5]))
+        elif words[0] == "unloaded_driver":
+            session.setdefault("unloaded", []).append(words[1])
         elif words[0] in ("session", "check_setup", "end"):
             continue
         else:
@@ -96,6 +98,8 @@ def main():
                     problems.append(f"{name}: {line.strip()}")
             if session["unannotated"]:
                 problems.append(f"{name}: {session['unannotated']} drivers without parasitics")
+            if session.get("unloaded"):
+                print(f"note: {name}: drivers with no load, and so no wire: {', '.join(session['unloaded'])}")
             if session["unconstrained"]:
                 shown = ", ".join(session["unconstrained_pins"][:5])
                 problems.append(f"{name}: {session['unconstrained']} unconstrained endpoints ({shown})")

@@ -22,12 +22,23 @@ set report [open $::env(CMAP_REPORT).new w]
 puts $report "session $::env(CMAP_MODE) $::env(CMAP_CORNER)"
 
 # parasitics
-with_output_to_variable text {report_parasitic_annotation}
+# A driver whose net has no load has no wire either, so it is counted apart.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
   error "no annotation counts in: $text"
 }
-puts $report "unannotated $unannotated partial $partial"
+set unloaded 0
+regexp {Found \d+ unannotated drivers\.(.*?)Found \d+ partially} $text -> listed
+foreach name $listed {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+      && [llength [get_ports -quiet -of_objects $net]] == 0} {
+    incr unloaded
+    puts $report "unloaded_driver $name"
+  }
+}
+puts $report "unannotated [expr {$unannotated - $unloaded}] partial $partial"
 
 # gaps in the constraints
 with_output_to_variable text {check_setup -verbose}

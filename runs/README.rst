@@ -169,3 +169,73 @@ paths, the diagnosis and the fix.
      - 0
      - 593,623
      - ``top_ir.rst``
+   * - scan-part-1
+     - partition
+     - detailed routing
+     - -0.891
+     - -
+     - +0.092 (fast)
+     - -
+     - 0
+     - 590,809
+     - ``scan_stitch.rst``
+   * - scan-part-2
+     - partition
+     - detailed routing
+     - +0.443
+     - 0
+     - +0.092 (fast)
+     - -
+     - 0
+     - 595,842
+     - ``scan_stitch.rst``
+   * - scan-top-1
+     - top
+     - global routing (failed)
+     - -
+     - -
+     - -
+     - 138 nets against 108 tracks
+     - -
+     - -
+     - ``scan_stitch.rst``
+   * - scan-top-2
+     - top
+     - detailed routing
+     - -0.008
+     - -0.012
+     - +0.071 (fast)
+     - -
+     - 0
+     - 593,797
+     - ``scan_stitch.rst``
+   * - scan-top-4
+     - top
+     - detailed routing
+     - +0.614
+     - 0
+     - +0.067 (fast)
+     - -
+     - 0
+     - 594,067
+     - ``scan_stitch.rst``
+   * - part-signoff-3
+     - partition
+     - whole sign-off, SIGNOFF PASS
+     - +0.419
+     - 0
+     - +0.076 (fast)
+     - -
+     - 0
+     - 595,842
+     - ``signoff_full.rst``
+   * - top-signoff-3
+     - top
+     - whole sign-off, SIGNOFF OPEN (mutants)
+     - +0.323
+     - 0
+     - +0.069 (fast)
+     - -
+     - 0
+     - 593,746
+     - ``signoff_full.rst``

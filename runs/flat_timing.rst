@@ -279,7 +279,7 @@ Run on the signed-off layouts
 -----------------------------
 
 ``make flat-timing`` was run again on the outputs of part-signoff-3 and
-top-signoff-3 (commit ``4f09901`` layouts). It passed every mode at both
+top-signoff-3 (commit ``1bed86a``). It passed every mode at both
 corners:
 
 .. list-table::

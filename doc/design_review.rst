@@ -5,7 +5,7 @@ Two reviews of the plan, made from the requirements and the plan alone, found
 the cases below. Each was worked as a concrete case against the plan. The fix is in the specification and interface pages as
 they stand. The last column names the bench run (``+test=NAME``), assertion or
 flow run in this repository that covers the case. A case whose covering run does
-not pass yet is listed in ``signoff/pending`` or ``tb/pending``.
+not pass yet is listed in ``signoff/pending``.
 
 First review
 ------------
@@ -30,7 +30,7 @@ First review
        and one column.
      - ``+test=scroll`` (range-scale change, jump, row, column and diagonal
        clears), ``+test=workload`` (``sweep_cycles``); the four-state netlist
-       simulation is not run yet
+       simulation (``make netlist-xcheck``) passes
    * - R2
      - The batched update had a gain of ``Sw`` x 2^-a. At a long range scale
        ``Sw`` reached about 66 and the mean diverged.
@@ -82,7 +82,9 @@ First review
      - medium
      - North-south TopMetal2 trunks over the partitions and dense metal in the
        spine. The limit is split 1.3% top and 0.3% partition.
-     - sign-off IR at both levels (not run yet); the top's grid is in
+     - sign-off IR at both levels at the BIST run's power: 0.09% in the
+       partition and 0.68% at the top from its six taps per rail
+       (``runs/signoff_full.rst``); the top's grid is in
        ``flow/cmap_top/pdn.tcl`` and ``trunks.tcl``
    * - R8
      - Configuration switched at the next header while the previous sweep's last

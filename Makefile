@@ -11,6 +11,10 @@ all: part-place top-place
 -include flow/cmap_top.mk
 -include flow/flat.mk
 -include flow/power.mk
+-include flow/views.mk
+-include flow/test_files.mk
+-include flow/pictures.mk
+-include flow/shift_hold.mk
 
 .PHONY: test model
 test:
@@ -24,7 +28,7 @@ model:
 signoff:
 	$(MAKE) part-final part-equiv part-signoff
 	$(MAKE) top-final top-signoff
-	$(MAKE) flat-timing peak-power
+	$(MAKE) flat-timing peak-power shift-hold shift-hold-case
 
 # the project's checks on the final layouts and chains, and their bad-input cases
 FINAL_CHECK_ENV = KIT_DIR=$(KIT_DIR) KIT_SRAM=$(KIT_SRAM) KIT_SLOW_LIBS="$(KIT_SLOW_LIBS)" CHECKS_WORK=$(BUILD)/final_checks \

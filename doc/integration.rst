@@ -1,87 +1,401 @@
 Integration notes
 =================
 
-Bokhtar-CMAP is delivered as one hard macro, ``cmap_top``, that contains four
-copies of the partition ``cmap_part``. These notes cover what the chip's top
-level must provide and how the block is brought up, programmed and tested.
+Bokhtar-CMAP is delivered as one hard macro, ``cmap_top``, of 3058.56 x
+2740.50 um in IHP SG13G2. It contains four copies of the partition
+``cmap_part`` and its own logic in the spine between them. The figures below
+come from the final layout of commit ``1bed86a`` and its whole sign-off run
+(top-signoff-3, ``build/top-signoff/full``), unless another source is named.
 
-Clocks and resets
------------------
+.. image:: images/cmap_top_routed.png
+   :width: 600
+
+Pins
+----
+
+Signals use Metal1 to Metal5 and the supply grid reaches TopMetal2. Video in
+lies on the west edge and video out on the east edge, both at the height of the
+channel between the partition rows. The clocks, resets, ring, TAP and scan pins
+lie on the north edge over the spine. The south edge holds supply pins only.
+``make pin-table`` writes the tables below from the final DEF
+(``build/cmap_top/final.def``).
+
+.. include:: pins.rst
+
+Supply taps
+-----------
+
+Each rail must be fed at its six TopMetal2 pins, three near the north edge and
+three near the south edge (Supply pins above). The chip grid must join every
+pin. The sign-off drop check takes these pins as ideal supplies
+(``power.sources`` in ``signoff/cmap_top.toml``), so the drop of the chip grid
+up to the pins adds to the block's own.
+
+The currents below are those of the sign-off drop check at the peak power,
+which is that of the BIST run (``runs/peak_power.rst``): 291.6 mW at the
+typical corner (1.20 V, 25 C), or 243.0 mA per rail. They were summed by
+``scripts/tap_current.py signoff/cmap_top.toml build/cmap_top/final.def
+build/top-signoff/full/ir`` from the check's current files.
 
 .. list-table::
    :header-rows: 1
 
-   * - Pin
-     - Requirement
+   * - Tap (x, y in um)
+     - VDD (mA)
+     - Tap (x, y in um)
+     - VSS (mA)
+   * - 641.64, 2735.10
+     - 45.74
+     - 679.44, 2727.10
+     - 45.88
+   * - 1533.08, 2735.10
+     - 22.95
+     - 1520.48, 2727.10
+     - 21.81
+   * - 2341.32, 2735.10
+     - 45.81
+     - 2379.12, 2727.10
+     - 45.99
+   * - 641.64, 5.40
+     - 52.53
+     - 679.44, 13.40
+     - 53.29
+   * - 1533.08, 5.40
+     - 23.37
+     - 1520.48, 13.40
+     - 22.65
+   * - 2341.32, 5.40
+     - 52.62
+     - 2379.12, 13.40
+     - 53.40
+
+The worst static drop is 0.681% (8.17 mV) on VDD and 0.672% (8.06 mV) on
+VSS, both in ``u_part_ne``, against the top's limit of 1.3%. The
+specification's 2% at 1.25 times the peak is 1.6% at the peak, shared as 1.3%
+for the top and 0.3% for the partition (``signoff/cmap_top.limits.toml``).
+Note that the top's own logic draws about 5 mW more in the river-bank workload
+than in the BIST run, which the drop check does not see
+(``runs/peak_power.rst``).
+
+Clocks
+------
+
+The three clocks come from pins and are asynchronous to each other, except in
+scan shift, where ``clk`` and ``ring_clk`` must come from one source. Every
+clock has a setup uncertainty of 0.25 ns and a hold uncertainty of 50 ps
+(``constraints/cmap_top/cmap_top.sdc``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
    * - ``clk``
-     - 125 MHz in operation and at-speed capture, 25 MHz in scan shift, where it
-       must come from the same source as ``ring_clk``
+     - 8 ns in func, capture and bist, 40 ns in shift
+     - the chip's core clock, and the tester's shift clock in shift
    * - ``ring_clk``
-     - 25 MHz, asynchronous to ``clk`` except in scan shift
+     - 40 ns
+     - the register ring, and the same source as ``clk`` in shift
    * - ``tck``
-     - at most 20 MHz, asynchronous to both
-   * - ``rst_n``, ``ring_rst_n``, ``trst_n``
-     - active low, asynchronous, each held low for at least its minimum length
-       (interface page, Resets); each may be asserted alone
+     - 50 ns
+     - the test access port
+
+Resets
+------
+
+All three resets are active low, asserted asynchronously and released through
+a two-flip-flop synchronizer of their own clock (interface page, Resets). Each
+can be asserted alone. The port is timed to one period of the clock that it
+releases, with no hold check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum low time
+   * - ``rst_n``
+     - ``clk``
+     - 4 ``clk`` cycles
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 4 ``ring_clk`` cycles
+   * - ``trst_n``
+     - ``tck``
+     - 2 ``tck`` cycles
 
 After power-up all three resets must be asserted. The SRAMs power up unknown,
-and the core clears the map after every core reset, so the first sweep may be
-offered as soon as ``vin_ready`` rises. ``rst_n`` alone does not lose the ring's
-configuration.
-
-Bring-up
---------
+and the core clears the map after every core reset. ``rst_n`` alone does not
+lose the ring's configuration. The order of release is free, because the core
+copies the whole configuration after every core reset. In the following order
+that copy already holds the configuration of the first sweep.
 
 1. Release ``ring_rst_n`` and write the configuration registers through the
    ring (interface page, Registers). Registers left alone keep their reset
    values.
 2. Release ``rst_n``. The core copies the ring's configuration, clears the map
    (512 cycles) and raises ``vin_ready``.
-3. Send sweeps. ``STATUS`` bit 0 reads 1 once the core is ready, and
-   ``SWEEP_COUNT`` counts the headers taken.
+3. Send sweeps as soon as ``vin_ready`` rises. ``STATUS`` bit 0 reads 1 once the
+   core is ready, and ``SWEEP_COUNT`` counts the headers taken.
 
 A change of ``BIN_STEP`` takes effect at the next header, which then waits for
 the pipeline to drain and for a clear-all of the map. Other configuration
 changes take effect at the next header after a drain, without a clear.
 
-Memory BIST read-out
---------------------
+In capture, the reset synchronizers of ``rst_n`` and ``ring_rst_n`` are
+bypassed, so the tester drives the registers' resets directly. The TAP's
+synchronizer is never bypassed.
 
-The test engineer runs the BIST through the TAP. All shifts are least
-significant bit first.
+Modes
+-----
 
-1. Reset the TAP (``trst_n`` low, or five TCK cycles with TMS high).
-2. Shift instruction BIST_RUN (0b0101) and pass Update-IR. The run starts.
-3. Wait at least 6,000 ``clk`` cycles at 125 MHz (48 us).
-4. Shift instruction BIST_STATUS (0b0110), pass Capture-DR, and shift 257 bits
-   out of ``tdo``.
-5. Bit 0 is ``done`` and must be 1. Bits 16:1 are the fail flags of macros 0 to
-   15 and must all be 0. Where a flag is 1, the macro's 15-bit field (interface
-   page, Test access port) gives the first failing word address and the lowest
-   failing bit.
+``test_mode`` is not a pin. It is high while the TAP's current instruction is
+SCAN_MODE (0b0100). The BIST enable of the macros is driven by the BIST
+controller during a run.
 
-Macro ``m`` is macro ``m mod 4`` (A, B, C, D) of partition ``m / 4``, in the
-order ``u_part_sw``, ``u_part_se``, ``u_part_nw``, ``u_part_ne``. The run ends
-with a clear-all, so traffic can resume without a core reset.
+.. list-table::
+   :header-rows: 1
 
-Scan
-----
+   * - Mode
+     - Entered by
+     - ``scan_en``
+     - ``clk``
+   * - func
+     - a TAP reset, which selects IDCODE and holds ``test_mode`` low, and no
+       BIST run
+     - low
+     - 125 MHz
+   * - shift
+     - SCAN_MODE current
+     - high
+     - 25 MHz, from the same source as ``ring_clk``
+   * - capture
+     - SCAN_MODE current
+     - low
+     - 125 MHz
+   * - bist
+     - BIST_RUN (0b0101) made current at Update-IR, with the core ready; the
+       block returns to func when the run ends
+     - low
+     - 125 MHz
 
-Scan mode is entered through the TAP: shift instruction SCAN_MODE (0b0100) and
-keep it current while the chains are used. ``scan_en`` high shifts, low
-captures. The 24 chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 973
-or 974 flip-flops each. Drive ``clk`` and ``ring_clk`` from one shift clock of
-at most 25 MHz. The order of every chain is in ``scan/cmap_top.chains``, with
-each partition segment in ``scan/cmap_part.chains`` (format in the
-specification, section Test). The cell named beside each flip-flop is the one
-at stitching, and repair may have changed its drive strength since.
+Port budgets
+------------
 
-Physical
---------
+Every input is driven by ``sg13g2_buf_2`` and every output drives 20 fF. The
+delays are the chip's share of each period, measured from the clock at the
+block's port registers (``at_mean_arrival`` in
+``constraints/cmap_top/cmap_top.sdc``). Minimum delays are 0 ns throughout.
+In shift the video and scan ports are budgeted at half the 40 ns period of
+``clk``, 20 ns (``signoff/cmap_top.limits.toml``).
 
-The block's pins sit on three edges: video in on the west edge between the
-partitions ``u_part_nw`` and ``u_part_sw``, video out on the east edge between
-``u_part_ne`` and ``u_part_se``, and the clocks, resets, ring, TAP and scan pins
-on the north edge over the spine. Signals use Metal1 to Metal5. The block's grid
-reaches TopMetal2, and each supply rail must be fed at six taps, three on the
-north edge and three on the south edge.
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay, max
+     - Output delay, max
+   * - video in
+     - ``vin_valid``, ``vin_first``, ``vin_data`` in, ``vin_ready`` out
+     - ``clk``
+     - 3.2 ns
+     - 3.2 ns
+   * - video out
+     - ``vout_ready`` in, ``vout_valid``, ``vout_first``, ``vout_data``,
+       ``vout_detect`` out
+     - ``clk``
+     - 4.0 ns
+     - 4.0 ns
+   * - register ring
+     - ``ring_in_data``, ``ring_in_frame`` in, ``ring_out_data``,
+       ``ring_out_frame`` out
+     - ``ring_clk``
+     - 18.0 ns
+     - 18.0 ns
+   * - test access port
+     - ``tms``, ``tdi`` in, ``tdo`` out on the falling edge
+     - ``tck``
+     - 25.0 ns
+     - 25.0 ns
+   * - scan
+     - ``scan_en``, ``scan_in`` in, ``scan_out`` out
+     - ``clk``
+     - half the period (4.0 ns, 20 ns in shift)
+     - half the period
+   * - resets
+     - ``rst_n``, ``ring_rst_n``, ``trst_n``
+     - each its own
+     - one period as a maximum delay, no hold
+     -
+
+Views
+-----
+
+``make views`` builds the views of both levels into ``build/views`` from the final
+layouts and sign-off's outputs, and ``make views-part`` or ``make views-top`` builds
+one level. The views are built, never committed. ``make views-check`` reads each
+mode's SDC back with the netlist and SPEF and compares the slack with sign-off's
+(``runs/handoff_views.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - View
+     - Corner or mode
+     - File under ``build/views``
+     - Make target
+   * - cmap_part
+     - GDS
+     - none
+     - cmap_part/cmap_part.gds
+     - views-part
+   * - cmap_part
+     - LEF abstract
+     - none
+     - cmap_part/cmap_part.lef
+     - views-part
+   * - cmap_part
+     - Liberty
+     - slow
+     - cmap_part/cmap_part_slow.lib
+     - views-part
+   * - cmap_part
+     - Liberty
+     - typ
+     - cmap_part/cmap_part_typ.lib
+     - views-part
+   * - cmap_part
+     - Liberty
+     - fast
+     - cmap_part/cmap_part_fast.lib
+     - views-part
+   * - cmap_part
+     - Netlist, scan inserted
+     - none
+     - cmap_part/cmap_part.v
+     - views-part
+   * - cmap_part
+     - SPEF
+     - slow
+     - cmap_part/cmap_part_slow.spef
+     - views-part
+   * - cmap_part
+     - SPEF
+     - typ
+     - cmap_part/cmap_part_typ.spef
+     - views-part
+   * - cmap_part
+     - SPEF
+     - fast
+     - cmap_part/cmap_part_fast.spef
+     - views-part
+   * - cmap_part
+     - SDC
+     - func
+     - cmap_part/cmap_part_func.sdc
+     - views-part
+   * - cmap_part
+     - SDC
+     - shift
+     - cmap_part/cmap_part_shift.sdc
+     - views-part
+   * - cmap_part
+     - SDC
+     - capture
+     - cmap_part/cmap_part_capture.sdc
+     - views-part
+   * - cmap_part
+     - SDC
+     - bist
+     - cmap_part/cmap_part_bist.sdc
+     - views-part
+   * - cmap_top
+     - GDS
+     - none
+     - cmap_top/cmap_top.gds
+     - views-top
+   * - cmap_top
+     - LEF abstract
+     - none
+     - cmap_top/cmap_top.lef
+     - views-top
+   * - cmap_top
+     - Liberty
+     - slow
+     - cmap_top/cmap_top_slow.lib
+     - views-top
+   * - cmap_top
+     - Liberty
+     - typ
+     - cmap_top/cmap_top_typ.lib
+     - views-top
+   * - cmap_top
+     - Liberty
+     - fast
+     - cmap_top/cmap_top_fast.lib
+     - views-top
+   * - cmap_top
+     - Netlist, scan inserted
+     - none
+     - cmap_top/cmap_top.v
+     - views-top
+   * - cmap_top
+     - SPEF
+     - slow
+     - cmap_top/cmap_top_slow.spef
+     - views-top
+   * - cmap_top
+     - SPEF
+     - typ
+     - cmap_top/cmap_top_typ.spef
+     - views-top
+   * - cmap_top
+     - SPEF
+     - fast
+     - cmap_top/cmap_top_fast.spef
+     - views-top
+   * - cmap_top
+     - SDC
+     - func
+     - cmap_top/cmap_top_func.sdc
+     - views-top
+   * - cmap_top
+     - SDC
+     - shift
+     - cmap_top/cmap_top_shift.sdc
+     - views-top
+   * - cmap_top
+     - SDC
+     - capture
+     - cmap_top/cmap_top_capture.sdc
+     - views-top
+   * - cmap_top
+     - SDC
+     - bist
+     - cmap_top/cmap_top_bist.sdc
+     - views-top
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
+-40 C). The SRAMs' fast corner is their -55 C view. The slow SPEF carries 1.12
+times the nominal capacitance and the fast SPEF 0.88 times. Resistance is the
+same at every corner, as in sign-off's extraction.
+
+The top's GDS contains the four partitions and their SRAMs, so it stands alone.
+The top's Liberty and its timing at every level above assume the partition's
+own Liberty of the same corner, which is in ``build/views/cmap_part``.
+
+Each SDC stands alone. It holds every port budget as a number, counted from one
+register's clock pin (``-reference_pin``) whose arrival lies near the mean of the
+level's registers at every corner. It sets propagated clocks, so it serves only
+after the clock tree, with the SPEF of the corner being timed. Every input is
+driven by ``sg13g2_buf_2`` of the corner's own library, and every output carries
+20 fF. The Liberty views are written without that driving cell.
+
+Scan and BIST
+-------------
+
+.. test section

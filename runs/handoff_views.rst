@@ -1,0 +1,260 @@
+Hand-off views of both levels
+=============================
+
+The hand-off views of ``cmap_part`` and ``cmap_top`` were built from the final
+layouts by ``make views`` at commit 49f5465, with a work tree that also held
+uncommitted changes of other work (among them ``constraints/cmap_top/shift.sdc``,
+see below). Every session ran with 3 threads. ``make views`` took 2 min 46 s from
+an empty ``build/views``, and ``make views-check`` about 3 min 50 s. ``make -n
+views`` was read first and runs no layout stage, because the views depend only on
+``final.odb``, ``final.gds`` and the flow's ``6_final.def`` of each level (files
+without a make rule) and on the sign-off reports.
+
+What was built
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - How it is made
+   * - GDS
+     - The level's ``final.gds``, copied after a check. At the top, the finishing
+       step already merged the partition's layout (``flow/cmap_top/part_gds.py``),
+       so ``flow/views/gds_view.py`` (KLayout) compares each of the 217 cells of
+       ``cmap_part`` inside the top with the partition's own GDS, shape counts per
+       layer and instances, and counts four instances of it.
+   * - LEF
+     - ``write_abstract_lef -bloat_occupied_layers`` on ``final.odb``.
+   * - Netlist
+     - ``write_verilog`` from the final DEF without fill, tap and decap cells, in
+       the extraction session, so that its names are those of the SPEF.
+   * - SPEF
+     - ``extract_parasitics`` in OpenROAD with the kit's ``rcx_patterns.rules``
+       and the technology LEF's cut resistances, once at nominal. The slow and
+       fast files scale every capacitance by 1.12 and 0.88 through ``*C_UNIT``.
+   * - Liberty
+     - ``write_timing_model``, one session a corner, with that corner's libraries
+       and SPEF, the level's own SDC with every test input free, propagated
+       clocks, and ``set_driving_cell`` made a no-op. The top reads the
+       partition's hand-off Liberty of the same corner.
+   * - SDC
+     - ``write_sdc`` after the mode's SDC is sourced on ``final.odb`` with
+       ``clock_tree_built`` set, propagated clocks and all three corners loaded,
+       then ``flow/views/handoff_sdc.py``, which drops the writer's stamp and the
+       library named in ``set_driving_cell`` and fails on a path, a sourced file,
+       a variable or a budget that is not a number.
+
+Parasitics
+----------
+
+The hand-off SPEF equals sign-off's. Below the header, each of the six files is
+byte for byte the file under ``build/part-signoff/full/parasitics/`` or
+``build/top-signoff/full/parasitics/`` of the same corner, and the ``*C_UNIT``
+lines agree (1.12, 1 and 0.88 pF). The netlists are byte for byte sign-off's
+``layout/final.v``. Sign-off extracts resistance unscaled at every corner, so
+the hand-off SPEF does too.
+
+The layout tool's own ``extract_parasitics`` was tried first on the partition
+and was not kept. Against sign-off's nominal SPEF its total capacitance was
+2.9% higher, and the median net differed by 5.8% (19% at the 95th percentile).
+With its SPEF, functional setup at the slow corner read 0.310 ns against
+sign-off's 0.419 ns. Extraction therefore runs in the open OpenROAD, as sign-off's
+does. It takes 14 s for the partition.
+
+Slack against sign-off
+----------------------
+
+The hand-off SDC was read into fresh OpenSTA sessions (``sta``, through
+``flow/views/check_timing.tcl``) with the hand-off netlist and SPEF, and the
+worst setup and hold slack of every check type was compared with the figures of
+``report.json``. The partition:
+
+=======  ======  ============  ============  ============  ============
+Mode     Corner  Setup, sign-  Setup, hand-  Hold, sign-   Hold, hand-
+                 off (ns)      off (ns)      off (ns)      off (ns)
+=======  ======  ============  ============  ============  ============
+func     slow    0.419         0.419         0.301         0.300
+func     fast    1.254         1.253         0.076         0.076
+shift    slow    8.516         8.517         0.301         0.300
+shift    fast    9.254         9.253         0.076         0.076
+capture  slow    0.419         0.419         0.301         0.300
+capture  fast    1.254         1.253         0.076         0.076
+bist     slow    0.419         0.419         0.301         0.300
+bist     fast    1.254         1.253         0.076         0.076
+=======  ======  ============  ============  ============  ============
+
+Every partition figure is within 1.4 ps of sign-off's. At the top, with the
+partition Liberty that the top's sign-off read (``build/cmap_part/abstract``),
+every figure is within 1.8 ps. With the partition's hand-off Liberty, two
+figures differ by 11 ps:
+
+.. list-table:: Top, slack in ns
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Check
+     - Sign-off
+     - Hand-off, sign-off's partition view
+     - Hand-off, hand-off partition view
+   * - func
+     - slow
+     - setup
+     - 0.323
+     - 0.323
+     - 0.334
+   * - func
+     - slow
+     - hold
+     - 0.302
+     - 0.302
+     - 0.302
+   * - func
+     - fast
+     - setup
+     - 2.363
+     - 2.363
+     - 2.363
+   * - func
+     - fast
+     - hold
+     - 0.069
+     - 0.069
+     - 0.069
+   * - shift
+     - slow
+     - setup
+     - 15.805
+     - 15.805
+     - 15.805
+   * - shift
+     - slow
+     - hold
+     - 0.302
+     - 0.302
+     - 0.302
+   * - shift
+     - fast
+     - setup
+     - 18.087
+     - 18.087
+     - 18.087
+   * - shift
+     - fast
+     - hold
+     - 0.069
+     - 0.069
+     - 0.069
+   * - capture
+     - slow
+     - setup
+     - 0.409
+     - 0.408
+     - 0.408
+   * - capture
+     - slow
+     - hold
+     - 0.302
+     - 0.302
+     - 0.302
+   * - capture
+     - fast
+     - setup
+     - 2.363
+     - 2.363
+     - 2.363
+   * - capture
+     - fast
+     - hold
+     - 0.069
+     - 0.069
+     - 0.069
+   * - bist
+     - slow
+     - setup
+     - 0.323
+     - 0.323
+     - 0.334
+   * - bist
+     - slow
+     - hold
+     - 0.302
+     - 0.302
+     - 0.302
+   * - bist
+     - fast
+     - setup
+     - 2.363
+     - 2.363
+     - 2.363
+   * - bist
+     - fast
+     - hold
+     - 0.069
+     - 0.069
+     - 0.069
+
+The hand-off figures that differ by more than 2 ps end at ``u_part_se/rst_n``.
+
+The 11 ps come from the partition's Liberty, not from the SDC or the SPEF. The
+top's sign-off read the views of ``flow/cmap_part/abstract.tcl``, written from the
+routed database (``5_route.odb``) with parasitics estimated from global routing.
+The hand-off Liberty is written from the final layout with its extracted SPEF,
+and its setup check on ``rst_n`` leaves the path into ``u_part_se`` 11 ps more
+slack. The hand-off view is the better model, so it was kept. Sign-off and the
+hand-off views agree once ``signoff/cmap_top.toml`` names ``build/views/cmap_part``
+as its partition views, which needs a new top sign-off run. That run was not
+made here.
+
+One reference pin serves every corner in the hand-off SDC, where sign-off picks
+the register nearest the mean arrival at each corner in a session of its own.
+The pin that the writer chose (``u_router.u_beat_fifo.entry[10][23]``) lies
+1.7 ps from sign-off's slow pick and 0.3 ps from its fast one, which is the
+likely cause of the 1.8 ps at the top's capture setup.
+
+The layout tool's timer
+-----------------------
+
+The same files were also read back through ``$(PNR_RUN)``. At the partition every
+figure is within 0.9 ps. At the top the worst hold moves to the output
+``scan_out[2]``, 31.5 ps under sign-off at the slow corner (0.270 against
+0.302 ns) and 9.3 ps at the fast corner, in all four modes. The path is the same
+in both timers, but its required time is not. OpenSTA counts the output's
+minimum delay from the early arrival at the ``-reference_pin`` register, and
+requires 3.225 ns at the slow corner (slack 0.508 ns). The layout tool counts it
+from the late arrival (3.510 ns), less 0.096 ns of reconvergence credit, and
+requires 3.464 ns (slack 0.270 ns). This is a difference between the timers, not a
+fault of the view. Sign-off's own figure for that port is 0.510 ns. Those tables
+stand in ``build/h-views/LEVEL/slack_pnr.rst`` and are printed for the record,
+without failing ``make views-check``.
+
+Checks and their bad inputs
+---------------------------
+
+``make views-check`` fails when a partition figure, or a top figure read with
+sign-off's partition view, is more than 5 ps from sign-off's, or when a figure or
+a check result is missing. ``make views-cases`` runs ``tests/cases/views/run.sh``,
+in which each check refuses a bad input: an SDC that sources a file and holds
+variables (``handoff_sdc.py``), a check result 50 ps off with a missing hold
+line (``compare_slack.py``), and a top whose partition cell is empty
+(``gds_view.py``, on a GDS that the case script draws). All four cases were
+refused.
+
+Not checked
+-----------
+
+- The typical corner's slack was not compared, and neither were recovery,
+  removal and pulse-width checks on their own (they count into the worst figures).
+- The hand-off Liberty was not compared arc by arc with the abstract views, only
+  through the top's slack above.
+- No DRC or LVS was run on the GDS views. The top's ``final.gds`` was rewritten
+  at 04:35 UTC on the day of this run by a rerun of the finishing step, outside
+  this work. Its DEF still has the hash that the top's sign-off recorded, but its
+  GDS does not, and whether the layouts differ beyond the file's write date was
+  not checked.
+- The top's shift SDC was written from the work tree's uncommitted
+  ``constraints/cmap_top/shift.sdc``, whose false path now names only the scan
+  flip-flops' D pins. Its slack still matched sign-off's, which judged the
+  committed file.
+- No netlist with supply pins was written.

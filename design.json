@@ -82,7 +82,8 @@
       "+test=steady",
       "+test=config",
       "+test=flow",
-      "+test=bistmid"
+      "+test=bistmid",
+      "+test=depth"
     ]
   },
   "spec": "doc/specification.rst",

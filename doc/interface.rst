@@ -139,7 +139,7 @@ Top ports
      - scan chain outputs, launched by rising-edge flip-flops
 
 ``test_mode`` is not a top port. It is driven by the TAP (instruction SCAN_MODE).
-The chains and their lengths are listed in ``scan/cmap_top.chains``.
+The chains and their lengths are listed in ``scan/final/cmap_top.chains``, traced from the final netlist.
 
 Video transfers
 ---------------
@@ -377,8 +377,10 @@ are discarded: the block waits for the next ``vin_first``. ``done`` rises when
 the clear-all has ended. Elements of the march without a direction run upward, with the read before the
 write at each address. A BIST_RUN that arrives before the core is ready (after a
 core reset, before its clear-all has ended) starts nothing. The controller's own
-sequence takes 5,174 cycles, and a run from Update-IR to ``done`` about 5,700
-with the clear-all. BIST_STATUS reads all zeros while ``done`` is low.
+sequence takes 5,174 cycles. With no bin in flight, ``done`` rises at the
+5,699th ``clk`` rising edge after the ``tck`` edge that updates BIST_RUN, and
+``vin_ready`` at the 5,700th, clear-all included (specification, section BIST
+length). BIST_STATUS reads all zeros while ``done`` is low.
 
 Partition ports
 ---------------

@@ -249,6 +249,53 @@ partition's behaviour.
   only when a sweep starts on a cell that the previous sweep wrote last, which
   the ports cannot force while the in-range bins are a prefix of the sweep.
 
+Depth reached at one lane
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input FIFO (16 beats) and the in-flight buffer (16 entries) cover what the
+partition's own ports can demand. At one lane (``LANES`` = 1, as built) the
+top's ports cannot fill either of them, so their upper slots and entries are
+verified by the partition testbench alone.
+
+A partition receives the footprint cell of its own parity. Its cell changes
+only when the footprint origin has moved two cells in x or in y, and the origin
+moves less than one cell a bin, because ``BIN_STEP`` is below 1.0 cell. With bin
+step ``s`` in cells and bearing angle ``theta``, a partition therefore receives
+a new cell at most ``s (|cos theta| + |sin theta|) / 2 < 0.71`` times a beat, the
+largest rate being along a diagonal. A finished entry is released 12 cycles
+after the last beat that touched it (five for its adds, one to be selected,
+five in the update, one to write back), and one entry is accumulating, so a
+partition holds about ``1 + 0.71 x 12``, that is 10 entries at most, when no
+write-back waits. Entries are allocated lowest first, so at one lane entries 10
+to 15 are not allocated. A write-back that waits for a gather to its macro can
+raise this by the length of the wait. The largest occupancy measured with the
+top's runs and with 96 bearings over a quadrant at ``BIN_STEP`` 0xFFFF, from a
+probe build of the testbench outside sign-off, was 10 entries.
+
+A beat waits in the look-up stage only for a free entry, for a cell that is in
+a finished entry or in the write queue, or, for a clear beat, for its macro
+port, on which gathers and write-backs come first. With at most 10 entries in
+use the first never happens. The second and third need a write of an earlier
+cell still pending when the beat arrives:
+
+- Within a sweep a partition never meets a finished cell again, because the
+  bins that touch a cell are contiguous.
+- Every sweep ends with at least 128 out-of-range bins. A sweep of 4,096 bins
+  at the smallest step (1/64 cell) reaches 64 cells, and the radius is at most
+  62. These beats touch no cell, so every entry of the sweep is finished and
+  written back within about 30 cycles, before the next sweep's clears or
+  gathers arrive. ``vout_ready`` held low stops only the router, and no stage
+  behind it.
+- A clear-all, a set reload and a BIST run wait until the pipeline is idle.
+
+The head of the queue therefore issues in the cycle it arrives, and a beat is
+never pushed into the input FIFO. A gather that finds its cell still queued for
+write-back, or a full buffer, needs two lanes or a partition driven at its own
+ports. The top testbench's ``depth`` run drives the top's worst cases: diagonal
+rays at ``BIN_STEP`` 0xFFFF with a diagonal scroll at every header, ``vout_ready``
+held low until the response FIFOs are full, and a set reload and a clear-all
+while the previous tail is held back.
+
 Top
 ---
 
@@ -372,10 +419,12 @@ through the rest of the strip. The last flip-flop drives ``scan_out`` through a
 buffer. Every full chain holds 973 or 974 flip-flops, and the top has 72 lockup
 latches.
 
-The stitching scripts write the chain definitions, which are kept in
+The stitching scripts write the chain order, which is kept in
 ``scan/cmap_part.chains`` and ``scan/cmap_top.chains`` and checked against every
-new placement (``make part-chains top-chains``). Each chain is a ``chain`` line
-(index, scan input, scan output, length in flip-flops) and then one line per
+new placement (``make part-chains top-chains``). The chain definitions for test
+are traced from the final netlists after repair (``make test-files``), so they
+name each cell as built, and kept in ``scan/final/``. Each chain is a ``chain``
+line (index, scan input, scan output, length in flip-flops) and then one line per
 element from the scan input to the scan output, closed by ``end``:
 
 .. list-table::
@@ -384,9 +433,10 @@ element from the scan input to the scan output, closed by ``end``:
    * - Line
      - Fields
    * - ``flop``
-     - instance, cell, clock
+     - instance, cell, clock, and in ``scan/final/`` the edge (``rise``)
    * - ``lockup``
-     - instance, cell, clock of the flip-flop before it
+     - instance, cell, clock of the flip-flop before it, and in ``scan/final/``
+       the level at which it is open (``low``)
    * - ``segment``
      - partition instance, segment index, length (top only)
 
@@ -397,6 +447,35 @@ A partition's scan ports are timed from lockup latches on both sides, which
 launch on the falling edge. The half period from there to the next capture is
 split evenly across the boundary, so ``scan_in`` has an input delay of three
 quarters of the period and ``scan_out`` an output delay of one quarter.
+
+BIST length
+~~~~~~~~~~~
+
+A BIST run starts at the rising edge of ``tck`` in Update-IR that makes
+BIST_RUN the current instruction. Its length is counted in rising edges of
+``clk``, and edge 1 is the first ``clk`` rising edge after that ``tck`` edge,
+which is the first at which the request's synchronizer in ``cmap_core_bist`` can
+sample it. With no bin beat in flight, that is in an idle block or with a
+header taken and no bin of its sweep taken, a run takes these edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``clk`` edge
+   * - ``start`` pulse to ``cmap_bist_ctrl``
+     - 3
+   * - ``done`` rises, after the clear-all
+     - 5,699
+   * - ``vin_ready`` rises
+     - 5,700
+
+On silicon a request that changes within the setup or hold window of edge 1
+can be taken one edge later, so a test program must accept ``vin_ready`` at
+edge 5,700 or 5,701 and read BIST_STATUS after that. Simulation has no such
+window, because the testbench's ``tck`` and ``clk`` edges never coincide, and
+gives exactly 5,700. A run that starts while bins are in flight is longer by the
+drain and the flush beat of the interrupted sweep.
 
 Size and lanes
 --------------

@@ -162,8 +162,9 @@ class Case:
             for macro in partition:
                 self.map_words.extend(macro)
 
-    def bist_run(self):
-        self.command(BIST_RUN, 1)
+    def bist_run(self, timed=False):
+        """A waited run; a timed one starts with no bin beat in flight and must take exactly BIST_CYCLES."""
+        self.command(BIST_RUN, 1 | (timed << 1))
         self.clutter.clear_all(self.core)
 
     def fault(self, macro, address, bit, value):
@@ -184,8 +185,8 @@ class Case:
             status |= ((bit << 9) | address) << (17 + 15 * macro)
         self.command(BIST_STATUS, 0, *[(status >> (32 * word)) & 0xFFFFFFFF for word in range(BIST_STATUS_WORDS)])
 
-    def bist(self, faults=()):
-        self.bist_run()
+    def bist(self, faults=(), timed=False):
+        self.bist_run(timed)
         self.bist_status(faults)
 
     def reset_model(self, ring=False):
@@ -302,10 +303,10 @@ def bist():
     case = Case("bist", 2)
     single = [(13, 0x0A5, 37, 1)]
     case.wait_clk(800)
-    case.bist()
+    case.bist(timed=True)
     for fault in single:
         case.fault(*fault)
-    case.bist(single)
+    case.bist(single, timed=True)
 
     # an instruction scan without shifting selects IDCODE and starts nothing
     case.command(READY_WATCH, 1)
@@ -313,7 +314,7 @@ def bist():
     case.command(READY_WATCH, 0)
 
     # with BIST_RUN still current, loading it again and a TAP reset start nothing
-    case.bist_run()
+    case.bist_run(timed=True)
     case.command(FAULT, 0)
     case.command(READY_WATCH, 1)
     case.command(TAP_INSTRUCTION, INSTRUCTION_BIST_RUN)
@@ -323,7 +324,7 @@ def bist():
     case.wait_clk(6000)
     case.bist_status(single)
     case.command(READY_WATCH, 0)
-    case.bist()
+    case.bist(timed=True)
 
     # three failing words in every macro: the first failure is the lower word stuck at 1, the last the upper one
     faults = []
@@ -349,7 +350,7 @@ def bist():
     case.bist_status(faults)
     case.command(READY_WATCH, 0)
     case.command(FAULT, 0)
-    case.bist()
+    case.bist(timed=True)
 
     # faults that appear during the final r0 element, about 4,700 cycles into the run
     late = [(macro, 300 + macro, 3 * macro + 1, 1) for macro in range(16)]
@@ -361,7 +362,7 @@ def bist():
     case.clutter.clear_all(case.core)
     case.command(FAULT, 0)
     case.bist_status(failures={macro: (address, bit) for macro, address, bit, _ in late})
-    case.bist()
+    case.bist(timed=True)
 
     # a core reset abandons a BIST run with done low
     case.command(BIST_RUN, 0)
@@ -369,8 +370,21 @@ def bist():
     case.reset_model()
     case.reset(RESET_CORE)
     case.command(BIST_STATUS, 1, *[0] * BIST_STATUS_WORDS)
-    case.bist()
+    case.bist(timed=True)
     header = cm.Header(fresh_bearing(0x0100, 0x1020), 0x0100, position(64.5), position(64.5))
+    case.sweep(header, noise_video(case), LATENCY)
+    case.drain()
+    case.bist(timed=True)
+
+    # a whole sweep, then a header with no bin taken: nothing is left to flush, so the run keeps its length
+    case.sweep(header, noise_video(case))
+    held = case.dropped_sweep(header, noise_video(case))
+    case.stop_input(held, 8 // LANES)
+    case.wait_bin(held - 1, BEATS - 1)
+    case.wait_clk(60)
+    case.bist_run(timed=True)
+    case.bist_status()
+    case.resume_input()
     case.sweep(header, noise_video(case), LATENCY)
     case.drain()
     return case
@@ -701,6 +715,51 @@ def bistmid():
     case.bist_status()
     case.sweep(headers[3], noise_video(case))
     case.drain()
+    case.map_check()
+    return case
+
+
+def depth():
+    """The top's worst cases for the partition FIFO and the in-flight buffer at one lane."""
+    case = Case("depth", 9)
+    case.configure(bin_step=0xFFFF, threshold_factor=0x30, update_shift=2)
+
+    # rays near the diagonal at the largest step, each sweep a diagonal scroll from the last
+    bearings = (0x2000, 0x1555, 0x1AAA, 0x6000, 0xA000, 0xE000, 0x1C00)
+    headers = [cm.Header(bearing, 0, position(40.5 + 0.37 * number + number), position(60.25 + 0.11 * number + number))
+               for number, bearing in enumerate(bearings)]
+    case.sweep(headers[0], noise_video(case), LATENCY)
+    held, _ = case.sweep(headers[1], noise_video(case))
+
+    # vout_ready low over the in-range bins until the response FIFOs are full
+    case.wait_bin(held, 24)
+    case.command(VOUT_MODE, 1)
+    case.wait_clk(300)
+    case.command(VOUT_MODE, 0)
+    tail, _ = case.sweep(headers[2], noise_video(case))
+
+    # a set reload with the tail held back, and the scroll of the next header behind it
+    case.wait_bin(tail, BEATS - 1)
+    case.command(VOUT_MODE, 1)
+    case.wait_clk(40)
+    case.write(cm.REG_UPDATE_SHIFT, 3)
+    after, _ = case.sweep(headers[3], noise_video(case))
+    case.wait_clk(400)
+    case.command(VOUT_MODE, 0)
+
+    # a jump, so a clear-all, with the tail held back
+    case.wait_bin(after, BEATS - 1)
+    case.command(VOUT_MODE, 1)
+    jump = cm.Header(0x2000, 0, position(90.5), position(20.5))
+    case.sweep(jump, noise_video(case))
+    case.wait_clk(400)
+    case.command(VOUT_MODE, 0)
+    case.sweep(cm.Header(0x2000, 0, position(91.5), position(21.5)), noise_video(case))
+    case.command(VOUT_MODE, 3)
+    for header in headers[4:]:
+        case.sweep(header, noise_video(case))
+    case.drain()
+    case.command(VOUT_MODE, 0)
     case.map_check()
     return case
 
@@ -1177,7 +1236,7 @@ def main():
         print(f"{case.name}: {len(case.stimulus)} stimulus words, {len(case.expected)} answers, {len(case.map_words) // 512} macro checks")
 
 
-CASES = [workload, bist, resets, scroll, steady, config, flow, bistmid]
+CASES = [workload, bist, resets, scroll, steady, config, flow, bistmid, depth]
 
 if __name__ == "__main__":
     main()

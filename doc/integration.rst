@@ -398,4 +398,204 @@ driven by ``sg13g2_buf_2`` of the corner's own library, and every output carries
 Scan and BIST
 -------------
 
-.. test section
+The block is tested through 24 scan chains, a memory BIST that runs March C- on
+all 16 SRAMs at once, and an IEEE 1149.1 TAP that selects scan mode, starts the
+BIST and reads its result. The chain definitions and three TAP patterns are
+kept in the repository and are regenerated from the final netlists with one
+make target (see Test files below). The netlist simulations replay exactly
+these patterns, so a pattern that does not match the netlists fails there.
+
+Clocks assumed by the patterns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Scan shift
+     - Capture
+     - BIST
+   * - ``tck``
+     - 20 MHz, may stop once SCAN_MODE is current
+     - 20 MHz, may stop
+     - 20 MHz, free running
+   * - ``clk``
+     - 25 MHz, from the same source as ``ring_clk``
+     - 125 MHz pulses
+     - 125 MHz, free running
+   * - ``ring_clk``
+     - 25 MHz, from the same source as ``clk``
+     - 25 MHz pulses
+     - 25 MHz, free running
+
+The patterns count in ``tck`` cycles. Waits for events on ``clk`` are converted
+with 8 ns per ``clk`` cycle and 50 ns per ``tck`` cycle and then lengthened by
+1%, so a tester clock may deviate from these rates by up to 1%. A slower
+``tck`` only lengthens the waits in time and is always safe.
+
+Scan test
+~~~~~~~~~
+
+Scan mode is entered with ``scan_entry.pat``. It pulses ``trst_n``, reads
+IDCODE and loads SCAN_MODE, which raises ``test_mode``. ``test_mode`` stays
+high while SCAN_MODE is current, so ``tck`` may stop at the end of the
+pattern. ``rst_n`` and ``ring_rst_n`` must be held high for the whole scan
+test, because test mode takes them past their synchronizers and a low level
+resets the flip-flops at once.
+
+A shift cycle is one period of the 25 MHz shift clock with ``scan_en`` high.
+``scan_in`` is changed on the falling edge of ``clk`` and ``scan_out`` is
+strobed in the last quarter of the period, before the next rising edge. All
+24 chains are shifted together. They hold 973 or 974 flip-flops, so a full
+load or unload takes 974 shift cycles. The first bit shifted in reaches the
+last flip-flop of its chain after as many cycles as the chain has flip-flops.
+Lockup latches add no cycle. Every clock gate is forced on by ``scan_en``.
+
+For capture ``scan_en`` is lowered, and it must be stable for one shift
+period (40 ns) before the next clock edge in either direction, because it
+reaches the flip-flops through a buffer tree that is timed for that period.
+At-speed capture gives ``clk`` a launch and a capture pulse 8 ns apart. The
+``ring_clk`` flip-flops capture at 25 MHz. Paths between ``clk`` and
+``ring_clk`` are crossings through the ring's handshakes and have no hold
+check outside shift, so the two clocks must be pulsed in separate capture
+procedures, or those flip-flops must be masked. Capture is timed with the BIST enable of
+the SRAMs low, so every pattern must load 0 into ``u_bist_ctrl.bist_enable``.
+
+Scan mode is left with ``scan_exit.pat``. It takes the TAP through
+Test-Logic-Reset, which lowers ``test_mode`` and selects IDCODE, and then reads
+IDCODE. The functional state after a scan test is undefined, so ``rst_n`` and
+``ring_rst_n`` must be asserted before functional operation, and the ring
+registers must be written again.
+
+Memory BIST
+~~~~~~~~~~~
+
+``bist.pat`` runs the BIST from power-up and reads the result:
+
+#. ``trst_n``, ``rst_n`` and ``ring_rst_n`` low for 8 ``tck`` cycles, then
+   Test-Logic-Reset.
+#. 88 ``tck`` cycles in Run-Test/Idle while the core copies the ring
+   configuration and clears the map, which ends 535 to 539 ``clk`` cycles
+   after ``rst_n`` rises in the netlist simulation. A BIST_RUN loaded before
+   ``vin_ready`` rises starts nothing.
+#. IDCODE read (0x1C3A0001).
+#. BIST_RUN. The run starts when BIST_RUN becomes current, at the rising edge
+   of ``tck`` that leaves Update-IR.
+#. 924 ``tck`` cycles in Run-Test/Idle.
+#. BIST_STATUS, then a 257-bit data register scan, least significant bit
+   first.
+
+``done`` rises at ``clk`` edge 5,699 of the run, counted as in the
+specification (section BIST length), which is 45.6 us at 125 MHz, and then
+passes a two-stage synchronizer on ``tck``. The wait is therefore 5,699
+``clk`` cycles plus 1%, converted to ``tck`` cycles, plus 3 ``tck`` cycles for
+the synchronizer. The 1% also covers a request that silicon takes one ``clk``
+edge later. The whole pattern takes 1,350 ``tck`` cycles (67.5 us).
+``vin_ready`` is low during the run and rises one ``clk`` cycle after ``done``. Functional traffic may follow
+at once, starting with a new sweep header, because the clear-all has already
+cleared the map.
+
+.. list-table:: BIST_STATUS fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - ``done``
+     - 1 when the last run has ended. While it is 0 every other bit reads 0.
+   * - ``1 + m``
+     - fail flag of macro ``m``
+     - 1 when macro ``m`` read a wrong bit anywhere in the march
+   * - ``17 + 15m`` to ``25 + 15m``
+     - first failing word of macro ``m``
+     - word address (0 to 511) of the first wrong read, 0 if the macro passed
+   * - ``26 + 15m`` to ``31 + 15m``
+     - first failing bit of macro ``m``
+     - lowest wrong bit (0 to 63) of that word, 0 if the macro passed
+
+Macro ``m`` is macro ``m mod 4`` (A to D) of partition ``m / 4``, in the order
+``u_part_sw``, ``u_part_se``, ``u_part_nw`` and ``u_part_ne``.
+
+A passing device reads ``done`` at 1 and the other 256 bits at 0, which is
+what ``bist.pat`` expects. For example, a cell of ``u_part_se`` macro C stuck
+at 0 in bit 52 of word 0x1C3 reads fail flag 6 set, bits 107 to 115 as 0x1C3
+and bits 116 to 121 as 52. The netlist BIST run checks exactly this case with
+a pattern written for it (``scripts/tap_patterns.py --fault 6:1c3:52``).
+
+Test files
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``scan/final/cmap_top.chains``
+     - the 24 chains of the top, traced from its final netlist
+   * - ``scan/final/cmap_part.chains``
+     - the six segments of the partition, traced from its final netlist, the
+       same for all four instances
+   * - ``patterns/scan_entry.pat``
+     - TAP reset, IDCODE and SCAN_MODE
+   * - ``patterns/scan_exit.pat``
+     - Test-Logic-Reset and IDCODE
+   * - ``patterns/bist.pat``
+     - resets, IDCODE, BIST_RUN, the wait and BIST_STATUS
+
+``make test-files`` traces the chains from the final netlists of both levels
+(``6_final.v`` of the layout flow, the netlists that the netlist simulations
+read) with the Liberty of the slow corner, and writes the patterns
+(``scripts/trace_chains.py``, ``scripts/tap_patterns.py``). It never rebuilds a
+layout. ``make test-files-check`` writes both again under the build folder
+and fails if they differ from the files in the repository, and
+``make final-chains-check`` holds the chain definitions to the scan rules of
+the specification against the final netlists and the placed top.
+
+A chain definition is a ``chain`` line (index, scan input, scan output,
+length in flip-flops), one line per element from the scan input to the scan
+output, and ``end``. Every cell is named as built, after repair, and every
+element is in shift order.
+
+.. list-table:: Chain definition lines
+   :header-rows: 1
+
+   * - Line
+     - Fields
+   * - ``chain``
+     - index, scan input port, scan output port, flip-flops
+   * - ``flop``
+     - instance, cell, clock port, active edge (``rise``)
+   * - ``lockup``
+     - instance, cell, clock port, the level at which the latch is open
+       (``low``)
+   * - ``segment``
+     - partition instance, segment index, flip-flops (top only)
+
+A top chain enters its partition segment at the partition's ``scan_in`` of
+that index and leaves at its ``scan_out``. Segment ``k`` of
+``cmap_part.chains`` lists the segment's own elements from the partition's
+ports, and the full chain is the top's elements before the ``segment`` line,
+the segment's elements, and the top's elements after it. Instance names in a
+segment are relative to the partition instance.
+
+A pattern file has one line per ``tck`` cycle. A cycle starts with the falling
+edge of ``tck``, where the inputs of the line are applied, and ends with the
+rising edge, where TMS and TDI are sampled and TDO is strobed. Lines that start
+with ``#`` are comments, which name each step. Pins that a pattern does not
+list are held at their idle level (``vin_valid`` 0, ``vout_ready`` 1,
+``ring_in_frame`` 0, ``scan_in`` 0).
+
+.. list-table:: Pattern columns
+   :header-rows: 1
+
+   * - Column
+     - Values
+   * - ``trst_n``, ``rst_n``, ``ring_rst_n``, ``scan_en``, ``tms``, ``tdi``
+     - 0 or 1, driven from the falling edge of ``tck``
+   * - ``tdo``
+     - ``H`` or ``L`` to compare at the rising edge, ``X`` not compared
+   * - state
+     - TAP controller state during the cycle, for reading only
+
+TDO is compared in every cycle. Outside Shift-IR and Shift-DR it must read 0.

@@ -2,7 +2,8 @@
 """Hold the chain definitions, and the final layouts where they are given, to the scan rules.
 
 Usage: check_chains.py --part-chains FILE [--top-chains FILE] [--rtl design.json]
-           [--part-def FINAL.def] [--top-def FINAL.def] [--liberty CELLS.lib] [--lef MACRO.lef ...]
+           [--part-def FINAL.def] [--top-def FINAL.def] [--part-netlist 6_final.v] [--top-netlist 6_final.v]
+           [--exact-cells] [--liberty CELLS.lib] [--lef MACRO.lef ...]
 """
 
 import argparse
@@ -11,6 +12,7 @@ import re
 import sys
 
 from layout_files import FormatError, read_def, read_lef, read_liberty, single_input
+from netlist_files import module_block, read_verilog
 
 SEGMENTS = 6
 CHAINS = 24
@@ -27,6 +29,7 @@ SYNC_MODULE = "cmap_sync"
 FIRST_STAGE = "stage"
 
 PENDING_ENDS = "scan-chain-ends"
+EDGES = {"flop": ("rise", "fall"), "lockup": ("low", "high")}
 
 
 class TraceError(Exception):
@@ -63,6 +66,8 @@ def read_chains(path, faults):
             continue
         if words[0] in ("flop", "lockup") and len(words) == 4:
             element = {"kind": words[0], "name": words[1], "cell": words[2], "clock": words[3]}
+        elif words[0] in ("flop", "lockup") and len(words) == 5 and words[4] in EDGES[words[0]]:
+            element = {"kind": words[0], "name": words[1], "cell": words[2], "clock": words[3], "edge": words[4]}
         elif words[0] == "segment" and len(words) == 4 and words[2].isdigit() and words[3].isdigit():
             element = {"kind": "segment", "name": words[1], "segment": int(words[2]), "length": int(words[3])}
         else:
@@ -322,7 +327,7 @@ def describe(source):
     return source[1] if source[0] == "PIN" else f"{source[0]}/{source[1]}"
 
 
-def check_layout(level, chains, netlist, faults, figures):
+def check_layout(level, chains, netlist, faults, figures, exact=False):
     components = netlist.design["components"]
     cells = netlist.cells
     resized = 0
@@ -341,11 +346,16 @@ def check_layout(level, chains, netlist, faults, figures):
                     cell = netlist.cell(element["name"])
                     if re.sub(r"_\d+$", "", cell) != re.sub(r"_\d+$", "", element["cell"]):
                         raise TraceError(f"{element['name']} is a {cell} in the layout, not {element['cell']}")
+                    if exact and cell != element["cell"]:
+                        faults.append(f"{label}: {element['name']} is a {cell} in the layout, the definition names {element['cell']}")
                     resized += cell != element["cell"]
                     library = cells[cell]
                     port, edge = netlist.clock(element["name"])
                     if port != element["clock"]:
                         faults.append(f"{label}: {element['name']} is clocked by {port}, not {element['clock']}")
+                    traced = EDGES[element["kind"]][0 if edge else 1]
+                    if element.get("edge", traced) != traced:
+                        faults.append(f"{label}: {element['name']} is {traced} on {port}, the definition says {element['edge']}")
                     if element["kind"] == "flop":
                         if not library["scan"]:
                             faults.append(f"{label}: {element['name']} is not a scan flip-flop")
@@ -378,7 +388,7 @@ def check_layout(level, chains, netlist, faults, figures):
                 faults.append(f"{label}: the link into {chain['scan_out']} inverts")
         except TraceError as error:
             faults.append(f"{label}: {error}")
-    figures[f"{level}_resized"] = f"{resized} chain elements resized since stitching"
+    figures[f"{level}_resized"] = f"{resized} chain elements named with another drive strength than in the layout"
 
 
 def check_coverage(level, owner, netlist, faults, figures):
@@ -406,9 +416,9 @@ def check_coverage(level, owner, netlist, faults, figures):
     figures[f"{level}_scan_flops"] = f"{counted} on {' and '.join(SCAN_CLOCKS)}, {len(owner)} chain elements{left_out}"
 
 
-def check_ends(chains, netlist, part_lef, sync, faults, far, figures):
-    components = netlist.design["components"]
-    die = netlist.design["die"]
+def check_ends(chains, placed, part_lef, sync, faults, far, figures):
+    components = placed["components"]
+    die = placed["die"]
     boxes = {}
     for name in PARTITIONS:
         component = components.get(name)
@@ -449,6 +459,9 @@ def main():
     parser.add_argument("--top-def")
     parser.add_argument("--lef", nargs="+", default=[], help="LEF of the SRAM and of the partition's abstract")
     parser.add_argument("--liberty", nargs="+", default=[])
+    parser.add_argument("--part-netlist", help="final netlist, which takes the place of the DEF's nets")
+    parser.add_argument("--top-netlist", help="final netlist, which takes the place of the DEF's nets")
+    parser.add_argument("--exact-cells", action="store_true", help="every cell as the layout names it")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
     faults = []
@@ -478,10 +491,13 @@ def main():
 
 
 def run(args, faults, far, figures):
-    if (args.part_def or args.top_def) and not args.liberty:
-        raise FormatError("--liberty is needed with a DEF")
-    if args.top_def and not (args.lef and args.top_chains):
-        raise FormatError("--top-def needs --top-chains and the partition's --lef")
+    connected = args.part_def or args.top_def or args.part_netlist or args.top_netlist
+    if connected and not args.liberty:
+        raise FormatError("--liberty is needed with a DEF or a netlist")
+    if (args.top_def or args.top_netlist) and not (args.lef and args.top_chains):
+        raise FormatError("the top's layout needs --top-chains and the partition's --lef")
+    if args.top_netlist and not args.part_netlist:
+        raise FormatError("--top-netlist needs --part-netlist, which gives the partition's ports")
     part_chains = read_chains(args.part_chains, faults)
     check_partition_file(part_chains, sync_paths(args.rtl, "cmap_part"), faults, figures)
     part_owner = check_names("partition", part_chains, faults)
@@ -493,20 +509,35 @@ def run(args, faults, far, figures):
         check_top_file(top_chains, part_chains, sync, faults, figures)
         top_owner = check_names("top", top_chains, faults)
     cells = read_liberty(args.liberty) if args.liberty else {}
-    blocks = read_lef(args.lef) if args.lef else {}
-    if args.part_def:
-        netlist = Netlist(read_def(args.part_def, nets=True), cells, blocks)
-        if netlist.design["name"] != "cmap_part":
-            raise FormatError(f"{args.part_def} holds {netlist.design['name']}, not cmap_part")
-        check_layout("partition", part_chains, netlist, faults, figures)
+    lef_blocks = read_lef(args.lef) if args.lef else {}
+    blocks = dict(lef_blocks)
+
+    # connections from the netlist where one is given, else from the DEF
+    if args.part_netlist:
+        part = read_verilog(args.part_netlist, "cmap_part", blocks)
+        blocks = dict(blocks, cmap_part=module_block(part))
+    elif args.part_def:
+        part = read_def(args.part_def, nets=True)
+    else:
+        part = None
+    if part is not None:
+        if part["name"] != "cmap_part":
+            raise FormatError(f"{args.part_netlist or args.part_def} holds {part['name']}, not cmap_part")
+        netlist = Netlist(part, cells, blocks)
+        check_layout("partition", part_chains, netlist, faults, figures, args.exact_cells)
         check_coverage("partition", part_owner, netlist, faults, figures)
-    if args.top_def:
-        netlist = Netlist(read_def(args.top_def, nets=True), cells, blocks)
-        if netlist.design["name"] != "cmap_top":
-            raise FormatError(f"{args.top_def} holds {netlist.design['name']}, not cmap_top")
-        check_layout("top", top_chains, netlist, faults, figures)
+    if args.top_netlist or args.top_def:
+        top = read_verilog(args.top_netlist, "cmap_top", blocks) if args.top_netlist else read_def(args.top_def, nets=True)
+        if top["name"] != "cmap_top":
+            raise FormatError(f"{args.top_netlist or args.top_def} holds {top['name']}, not cmap_top")
+        netlist = Netlist(top, cells, blocks)
+        check_layout("top", top_chains, netlist, faults, figures, args.exact_cells)
         check_coverage("top", top_owner, netlist, faults, figures)
-        check_ends(top_chains, netlist, blocks, sync, faults, far, figures)
+        if args.top_def:
+            placed = top if not args.top_netlist else read_def(args.top_def)
+            check_ends(top_chains, placed, lef_blocks, sync, faults, far, figures)
+        else:
+            faults.append("top: chain ends not checked, since no --top-def gives the placement")
 
 
 if __name__ == "__main__":

@@ -2,7 +2,11 @@
 NETSIM_BUILD ?= $(BUILD)/netsim
 NETSIM_TOP_NETLIST ?= $(BUILD)/cmap_top/orfs/results/ihp-sg13g2/cmap_top/base/6_final.v
 NETSIM_PART_NETLIST ?= $(BUILD)/cmap_part/orfs/results/ihp-sg13g2/cmap_part/base/6_final.v
-NETSIM_CHAINS ?= $(ROOT)/scan
+NETSIM_CHAINS ?= $(ROOT)/scan/final
+NETSIM_PATTERNS ?= $(ROOT)/patterns
+NETSIM_FAULT ?= 6:1c3:52
+NETSIM_FAULT_VALUE ?= 0
+NETSIM_FAULT_WORDS = $(subst :, ,$(NETSIM_FAULT))
 NETSIM_CELLS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 NETSIM_THREADS ?= 3
 NETSIM_CPUS ?=
@@ -44,17 +48,21 @@ netlist-shift:
 	$(call netsim-prepare,$@,netlist_shift_tb)
 	cp $(NETSIM_CHAINS)/cmap_top.chains $(NETSIM_CHAINS)/cmap_part.chains $(NETSIM_BUILD)/$@/
 	cd $(NETSIM_BUILD)/$@ && python3 $(ROOT)/tb/netlist/scan_chains.py cmap_top.chains cmap_part.chains \
-		--top-netlist cmap_top.v --part-netlist cmap_part.v --include scan_chains.svh > chains.log; \
+		--top-netlist cmap_top.v --part-netlist cmap_part.v --exact-cells --include scan_chains.svh > chains.log; \
 		status=$$?; grep -v "^chain " chains.log; exit $$status
-	$(call netsim-run,$@,netlist_shift_tb,+seed=1)
+	$(call netsim-run,$@,netlist_shift_tb,+seed=1 +patterns=$(NETSIM_PATTERNS))
 
+# the run with a stuck-at cell replays a pattern that expects exactly that failure
 netlist-bist:
 	$(call netsim-prepare,$@,netlist_bist_tb)
-	$(call netsim-run,$@,netlist_bist_tb,)
+	python3 $(ROOT)/scripts/tap_patterns.py $(NETSIM_BUILD)/$@ --fault $(NETSIM_FAULT)
+	$(call netsim-run,$@,netlist_bist_tb,+patterns=$(NETSIM_PATTERNS) +fault_pattern=bist_fault.pat \
+		+fault_macro=$(word 1,$(NETSIM_FAULT_WORDS)) +fault_address=$(word 2,$(NETSIM_FAULT_WORDS)) \
+		+fault_bit=$(word 3,$(NETSIM_FAULT_WORDS)) +fault_value=$(NETSIM_FAULT_VALUE))
 
 netlist-xcheck:
 	$(call netsim-prepare,$@,netlist_xcheck_tb)
-	$(call netsim-run,$@,netlist_xcheck_tb,)
+	$(call netsim-run,$@,netlist_xcheck_tb,+patterns=$(NETSIM_PATTERNS))
 
 netlist-chains-test:
 	python3 $(ROOT)/tb/netlist/test_scan_chains.py

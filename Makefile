@@ -26,9 +26,9 @@ model:
 # every level to GDS and its whole sign-off run, partition first; outside CI
 .PHONY: signoff
 signoff:
-	$(MAKE) part-final part-equiv part-signoff
-	$(MAKE) top-final top-signoff
-	$(MAKE) flat-timing peak-power shift-hold shift-hold-case
+	$(MAKE) part-final part-equiv part-signoff views-part
+	$(MAKE) top-final top-signoff views-top
+	$(MAKE) views-check flat-timing peak-power shift-hold shift-hold-case
 
 # the project's checks on the final layouts and chains, and their bad-input cases
 FINAL_CHECK_ENV = KIT_DIR=$(KIT_DIR) KIT_SRAM=$(KIT_SRAM) KIT_SLOW_LIBS="$(KIT_SLOW_LIBS)" CHECKS_WORK=$(BUILD)/final_checks \

@@ -16,8 +16,8 @@ shift_hold_libs_slow = $(KIT_SLOW_LIBS) $(KIT_SRAM_SLOW_LIB)
 shift_hold_libs_fast = $(KIT_FAST_LIBS) $(KIT_SRAM_FAST_LIB)
 shift_hold_spef_slow = slow_1p08V_125C
 shift_hold_spef_fast = fast_1p32V_m40C
-shift_hold_view_slow = $(CMAP_PART_SLOW_LIB)
-shift_hold_view_fast = $(CMAP_PART_FAST_LIB)
+shift_hold_view_slow = $(BUILD)/views/cmap_part/cmap_part_slow.lib
+shift_hold_view_fast = $(BUILD)/views/cmap_part/cmap_part_fast.lib
 
 # one session for each level, corner and set of constraints: LEVEL_CORNER_VARIANT.txt
 shift_hold_word = $(word $(1),$(subst _, ,$*))

@@ -105,17 +105,13 @@ $(VIEWS_SCRATCH)/$(1)/slack_%.rst: $(foreach mode,$(VIEWS_MODES),$(VIEWS_SCRATCH
 endef
 
 # The hand-off SDC is read back with the hand-off netlist and parasitics, in OpenSTA (sta)
-# and in the layout tool (pnr). At the top, sta is run a second time with the partition
-# Liberty that the top's sign-off read (signoff/cmap_top.toml, part_views). Those files are
-# read as they stand and are no prerequisite, since the slow one is a target of the partition flow.
+# and in the layout tool (pnr). The top's sign-off reads the partition's hand-off views too.
 VIEWS_CHECKS_cmap_part := sta pnr
-VIEWS_CHECKS_cmap_top := sta sta-signoff-part pnr
+VIEWS_CHECKS_cmap_top := sta pnr
 VIEWS_TIMER_sta = $(STA_RUN)
-VIEWS_TIMER_sta-signoff-part = $(STA_RUN)
 VIEWS_TIMER_pnr = $(PNR_RUN)
 VIEWS_CHECK_LIBS_sta = $(call views_libs,$(1),$(2))
 VIEWS_CHECK_LIBS_pnr = $(call views_libs,$(1),$(2))
-VIEWS_CHECK_LIBS_sta-signoff-part = $(VIEWS_LIBS_$(2)) $(PART_BUILD)/abstract/cmap_part_$(2).lib
 
 # $(1): level, $(2): mode, $(3): corner, $(4): check
 define views-check
@@ -139,13 +135,10 @@ views-part: $(cmap_part_VIEW_FILES)
 views-top: $(cmap_top_VIEW_FILES)
 views: views-part views-top
 
-# Some tables are for the record only. The layout tool times an output's hold against the
-# late arrival at its reference pin, where OpenSTA takes the early one. The top's hand-off
-# partition Liberty comes from the final layout's extraction, where sign-off read a view
-# made from the routed layout with estimated wires.
+# The layout tool's tables are for the record only, since it times an output's hold against
+# the late arrival at its reference pin, where OpenSTA takes the early one.
 VIEWS_COMPARE_cmap_part_pnr = --record-only
 VIEWS_COMPARE_cmap_top_pnr = --record-only
-VIEWS_COMPARE_cmap_top_sta = --record-only
 
 views-check: $(foreach level,$(VIEWS_LEVELS),$(VIEWS_CHECKS_$(level):%=$(VIEWS_SCRATCH)/$(level)/slack_%.rst))
 

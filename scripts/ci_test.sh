@@ -28,11 +28,14 @@ step() {
 
 # reference model and generated cases
 step model-tests python3 model/test_model.py
-step cases-current bash -c "rm -rf build/ci/cases && python3 scripts/gen_cases.py build/ci/cases && diff -r -q -x final_checks -x scan_chains build/ci/cases tests/cases"
+step cases-current bash -c "rm -rf build/ci/cases && python3 scripts/gen_cases.py build/ci/cases && diff -r -q -x final_checks -x scan_chains -x bench_checks -x pin_table -x shift_hold -x test_files -x views build/ci/cases tests/cases"
 
 # function at both levels
 step top-function signoff run signoff/cmap_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci-top-function
 step part-function signoff run signoff/cmap_part.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci-part-function
+
+# the top testbench's own checks on edited stimulus, which must fail
+step bench-checks env BENCH=build/signoff/ci-top-function/bench/obj/bench scripts/test_bench_checks.sh
 
 # layout at full size through detailed routing, the floorplan and early
 # constraint checks on each placed design, and the route checks
@@ -44,6 +47,9 @@ step netlist-sim make top-final netlist-chains-test netlist-sim
 
 # final layouts against the floorplan and scan targets, and the checks on bad inputs
 step final-checks make part-final-check top-final-check chains-check final-checks-cases
+
+# chain definitions and TAP patterns against the final netlists, and the hand-off checks on bad inputs
+step test-files make test-files-check final-chains-check test-files-cases pin-table-cases views-cases
 
 # the last netlist of each level against its RTL, and a changed copy that must fail
 step part-equivalence make part-equiv

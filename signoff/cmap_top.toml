@@ -4,7 +4,7 @@ patience = 2
 
 [vars]
 design = "design.json"
-part_views = "build/cmap_part/abstract"
+part_views = "build/views/cmap_part"   # hand-off views of the final partition, each corner with its own parasitics
 
 [files]
 synth = "build/cmap_top/synth.v"

@@ -23,11 +23,12 @@ test:
 model:
 	model/murphi/run.sh
 
-# every level to GDS and its whole sign-off run, partition first; outside CI
+# every level to GDS and its whole sign-off run, partition first, with the figures recorded in
+# runs/signoff.csv; outside CI
 .PHONY: signoff
 signoff:
-	$(MAKE) part-final part-equiv part-signoff views-part
-	$(MAKE) top-final top-signoff views-top
+	$(MAKE) part-final part-equiv part-signoff views-part SIGNOFF_FLAGS=--record
+	$(MAKE) top-final top-signoff views-top SIGNOFF_FLAGS=--record
 	$(MAKE) views-check flat-timing peak-power shift-hold shift-hold-case
 
 # the project's checks on the final layouts and chains, and their bad-input cases

@@ -170,7 +170,7 @@ $(PART_BUILD)/final.def: $(PART_BUILD)/routed.def
 .PHONY: part-signoff
 part-signoff: $(PART_BUILD)/final.def
 	mkdir -p $(BUILD)/part-signoff
-	cd $(ROOT) && signoff run signoff/cmap_part.toml -j 5 --out $(BUILD)/part-signoff/full
+	cd $(ROOT) && signoff run signoff/cmap_part.toml -j 5 $(SIGNOFF_FLAGS) --out $(BUILD)/part-signoff/full
 
 # equivalence of the routed netlist with the RTL in functional mode, since the chains are not in the RTL
 -include $(ROOT)/tools/equivalence.mk

@@ -156,7 +156,7 @@ $(TOP_BUILD)/final.def: $(TOP_BUILD)/routed.def $(TOP_PART_GDS)
 	cp $(TOP_RESULTS)/6_final.def $@
 
 top-signoff: $(TOP_BUILD)/final.def
-	cd $(ROOT) && signoff run signoff/cmap_top.toml -j $(TOP_SIGNOFF_THREADS) --out $(TOP_SIGNOFF)/full
+	cd $(ROOT) && signoff run signoff/cmap_top.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF)/full
 
 top-signoff-timing: $(TOP_BUILD)/final.def
 	cd $(ROOT) && signoff run signoff/cmap_top.toml -j $(TOP_SIGNOFF_THREADS) \

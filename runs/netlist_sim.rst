@@ -133,6 +133,51 @@ were edited in the run folders, outside the repository.
      - reader with the top chain length check removed
      - ``test_top_length`` fails
 
+Replay of the TAP patterns
+--------------------------
+
+The three benches were changed to drive the TAP from the committed pattern files
+(``patterns/``, written by ``scripts/tap_patterns.py``) in place of their own
+tasks, and the shift bench to read the chain definitions traced from the final
+netlists (``scan/final/``). The runs below used the final netlists of the
+layouts of commit ``1bed86a`` (top ``6_final.v`` SHA-256 ``ee30362386a9``,
+partition ``565fd2868227``) at commit ``ecdf1e3`` with three threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+     - Wall time
+   * - ``netlist-shift``
+     - BENCH PASS, 24 chains of 973 or 974 flip-flops, 96 lockup latches, every
+       cell as named in ``scan/final/``
+     - 7 s
+   * - ``netlist-bist``
+     - BENCH PASS, ``done`` 1 and no fail flag; with the fault written into the
+       pattern (``--fault 6:1c3:52``) only macro 6 fails, at word 0x1C3, bit 52
+     - 3 to 5 s
+   * - ``netlist-xcheck``
+     - BENCH PASS
+     - 2 s
+   * - ``test-files-check``
+     - chain definitions and patterns equal a fresh run
+     - 6 to 7 s
+   * - ``final-chains-check``
+     - no fault, chain ends within 143.6 um of the north edge
+     - 13 s
+   * - ``test-files-cases``
+     - 11 bad inputs refused, each with its own message
+     - 72 s
+
+The BIST figure now counts from the ``tck`` edge that makes BIST_RUN current,
+as the specification does (section BIST length): ``done`` at ``clk`` edge 5,699
+and ``vin_ready`` at 5,700, where the figure above counted 5,705 from the start
+of Update-IR. The pattern waits 924 ``tck`` cycles, that is 5,699 ``clk`` cycles
+plus 1% and three ``tck`` cycles for the synchronizer of ``done``. The traced
+definitions name 152 cells differently from the stitched ones (79 at the top,
+73 in the partition), counted against the netlists.
+
 Not checked
 -----------
 

@@ -38,8 +38,9 @@ step part-function signoff run signoff/cmap_part.toml --only lock,design,bench,c
 step bench-checks env BENCH=build/signoff/ci-top-function/bench/obj/bench scripts/test_bench_checks.sh
 
 # layout at full size through detailed routing, the floorplan and early
-# constraint checks on each placed design, and the route checks
-step part-layout make part-place part-chains part-check part-early part-route part-route-check part-final
+# constraint checks on each placed design, and the route checks; the top's
+# sign-off configuration reads the partition's hand-off views
+step part-layout make part-place part-chains part-check part-early part-route part-route-check part-final views-part
 step top-layout make top-place top-chains top-check top-early top-route top-route-check
 
 # shift, BIST and four-state runs of the final netlists of both levels

@@ -4,8 +4,9 @@ Integration notes
 Bokhtar-CMAP is delivered as one hard macro, ``cmap_top``, of 3058.56 x
 2740.50 um in IHP SG13G2. It contains four copies of the partition
 ``cmap_part`` and its own logic in the spine between them. The figures below
-come from the final layout of commit ``1bed86a`` and its whole sign-off run
-(top-signoff-3, ``build/top-signoff/full``), unless another source is named.
+come from the final layout of release 1.0 (commit ``1b7147f``, the same layout
+as commit ``1bed86a``) and its whole sign-off run (top-signoff-4,
+``build/top-signoff/full``), unless another source is named.
 
 .. image:: images/cmap_top_routed.png
    :width: 600
@@ -32,8 +33,8 @@ pin. The sign-off drop check takes these pins as ideal supplies
 up to the pins adds to the block's own.
 
 The currents below are those of the sign-off drop check at the peak power,
-which is that of the BIST run (``runs/peak_power.rst``): 291.6 mW at the
-typical corner (1.20 V, 25 C), or 243.0 mA per rail. They were summed by
+which is that of the BIST run (``runs/peak_power.rst``): 292.0 mW at the
+typical corner (1.20 V, 25 C), or 243.4 mA per rail. They were summed by
 ``scripts/tap_current.py signoff/cmap_top.toml build/cmap_top/final.def
 build/top-signoff/full/ir`` from the check's current files.
 
@@ -45,31 +46,31 @@ build/top-signoff/full/ir`` from the check's current files.
      - Tap (x, y in um)
      - VSS (mA)
    * - 641.64, 2735.10
-     - 45.74
+     - 45.77
      - 679.44, 2727.10
-     - 45.88
+     - 45.91
    * - 1533.08, 2735.10
-     - 22.95
+     - 23.05
      - 1520.48, 2727.10
-     - 21.81
+     - 21.92
    * - 2341.32, 2735.10
-     - 45.81
+     - 45.84
      - 2379.12, 2727.10
-     - 45.99
+     - 46.02
    * - 641.64, 5.40
-     - 52.53
+     - 52.57
      - 679.44, 13.40
-     - 53.29
+     - 53.32
    * - 1533.08, 5.40
-     - 23.37
+     - 23.49
      - 1520.48, 13.40
-     - 22.65
+     - 22.77
    * - 2341.32, 5.40
-     - 52.62
+     - 52.65
      - 2379.12, 13.40
-     - 53.40
+     - 53.44
 
-The worst static drop is 0.681% (8.17 mV) on VDD and 0.672% (8.06 mV) on
+The worst static drop is 0.681% (8.18 mV) on VDD and 0.672% (8.06 mV) on
 VSS, both in ``u_part_ne``, against the top's limit of 1.3%. The
 specification's 2% at 1.25 times the peak is 1.6% at the peak, shared as 1.3%
 for the top and 0.3% for the partition (``signoff/cmap_top.limits.toml``).

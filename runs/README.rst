@@ -239,3 +239,43 @@ paths, the diagnosis and the fix.
      - 0
      - 593,746
      - ``signoff_full.rst``
+   * - part-signoff-4
+     - partition
+     - whole sign-off, SIGNOFF PASS, release 1.0
+     - +0.419
+     - 0
+     - +0.076 (fast)
+     - -
+     - 0
+     - 595,842
+     - ``release_1.0.rst``
+   * - top-signoff-4
+     - top
+     - whole sign-off, SIGNOFF OPEN (mutants), release 1.0
+     - +0.334
+     - 0
+     - +0.069 (fast)
+     - -
+     - 0
+     - 593,746
+     - ``release_1.0.rst``
+   * - part-release-1
+     - partition
+     - release bars, SIGNOFF PASS
+     - +0.419
+     - 0
+     - +0.076 (fast)
+     - -
+     - 0
+     - 595,842
+     - ``release_1.0.rst``
+   * - top-release-1
+     - top
+     - release bars, SIGNOFF FAIL (mutants)
+     - +0.334
+     - 0
+     - +0.069 (fast)
+     - -
+     - 0
+     - 593,746
+     - ``release_1.0.rst``

@@ -85,127 +85,40 @@ bist     fast    1.254         1.253         0.076         0.076
 =======  ======  ============  ============  ============  ============
 
 Every partition figure is within 1.4 ps of sign-off's. At the top, with the
-partition Liberty that the top's sign-off read (``build/cmap_part/abstract``),
-every figure is within 1.8 ps. With the partition's hand-off Liberty, two
-figures differ by 11 ps:
+partition Liberty that the top's sign-off then read (``build/cmap_part/abstract``),
+every figure was within 1.8 ps. With the partition's hand-off Liberty, the setup
+of the functional and BIST modes at the slow corner was 11 ps better than
+sign-off's, at ``u_part_se/rst_n``. The old views were written from the routed
+database (``5_route.odb``) with parasitics estimated from global routing, where
+the hand-off Liberty comes from the final layout with its extracted SPEF. The
+hand-off view is the better model, so ``signoff/cmap_top.toml`` now names
+``build/views/cmap_part`` as the partition's views, and ``make signoff`` builds
+them after the partition's run.
 
-.. list-table:: Top, slack in ns
-   :header-rows: 1
+In the release run of ``make signoff`` (``runs/release_1.0.rst``) the top's
+sign-off read the hand-off partition views, its setup slack rose from 0.323 to
+0.334 ns, and ``make views-check`` gave, at the top:
 
-   * - Mode
-     - Corner
-     - Check
-     - Sign-off
-     - Hand-off, sign-off's partition view
-     - Hand-off, hand-off partition view
-   * - func
-     - slow
-     - setup
-     - 0.323
-     - 0.323
-     - 0.334
-   * - func
-     - slow
-     - hold
-     - 0.302
-     - 0.302
-     - 0.302
-   * - func
-     - fast
-     - setup
-     - 2.363
-     - 2.363
-     - 2.363
-   * - func
-     - fast
-     - hold
-     - 0.069
-     - 0.069
-     - 0.069
-   * - shift
-     - slow
-     - setup
-     - 15.805
-     - 15.805
-     - 15.805
-   * - shift
-     - slow
-     - hold
-     - 0.302
-     - 0.302
-     - 0.302
-   * - shift
-     - fast
-     - setup
-     - 18.087
-     - 18.087
-     - 18.087
-   * - shift
-     - fast
-     - hold
-     - 0.069
-     - 0.069
-     - 0.069
-   * - capture
-     - slow
-     - setup
-     - 0.409
-     - 0.408
-     - 0.408
-   * - capture
-     - slow
-     - hold
-     - 0.302
-     - 0.302
-     - 0.302
-   * - capture
-     - fast
-     - setup
-     - 2.363
-     - 2.363
-     - 2.363
-   * - capture
-     - fast
-     - hold
-     - 0.069
-     - 0.069
-     - 0.069
-   * - bist
-     - slow
-     - setup
-     - 0.323
-     - 0.323
-     - 0.334
-   * - bist
-     - slow
-     - hold
-     - 0.302
-     - 0.302
-     - 0.302
-   * - bist
-     - fast
-     - setup
-     - 2.363
-     - 2.363
-     - 2.363
-   * - bist
-     - fast
-     - hold
-     - 0.069
-     - 0.069
-     - 0.069
-
-The hand-off figures that differ by more than 2 ps end at ``u_part_se/rst_n``.
-
-The 11 ps come from the partition's Liberty, not from the SDC or the SPEF. The
-top's sign-off read the views of ``flow/cmap_part/abstract.tcl``, written from the
-routed database (``5_route.odb``) with parasitics estimated from global routing.
-The hand-off Liberty is written from the final layout with its extracted SPEF,
-and its setup check on ``rst_n`` leaves the path into ``u_part_se`` 11 ps more
-slack. The hand-off view is the better model, so it was kept. Sign-off and the
-hand-off views agree once ``signoff/cmap_top.toml`` names ``build/views/cmap_part``
-as its partition views, which needs a new top sign-off run. That run was not
-made here.
+=======  ======  =====  =============  =============  ===============  ====================================================
+Mode     Corner  Check  Sign-off (ns)  Hand-off (ns)  Difference (ps)  Worst endpoint (hand-off)
+=======  ======  =====  =============  =============  ===============  ====================================================
+func     slow    setup  0.334          0.334          +0.0             u_part_se/rst_n
+func     slow    hold   0.302          0.302          +0.0             u_router.u_beat_fifo.entry[0][0]$_DFFE_PN0P_/SCD
+func     fast    setup  2.363          2.363          -0.3             u_ray_gen.vin_ready$_DFF_PN0_/D
+func     fast    hold   0.069          0.069          +0.3             u_ray_gen.sine[8]$_DFFE_PN0P_/SCD
+shift    slow    setup  15.805         15.805         +0.0             u_ring.u_config_handshake.transfer[67]$_DFFE_PP_/SCD
+shift    slow    hold   0.302          0.302          +0.0             u_router.u_beat_fifo.entry[0][0]$_DFFE_PN0P_/SCD
+shift    fast    setup  18.087         18.087         +0.0             u_ring.u_config_handshake.transfer[67]$_DFFE_PP_/SCD
+shift    fast    hold   0.069          0.069          +0.3             u_ray_gen.sine[8]$_DFFE_PN0P_/SCD
+capture  slow    setup  0.409          0.408          -1.8             u_ray_gen.vin_ready$_DFF_PN0_/D
+capture  slow    hold   0.302          0.302          +0.0             u_router.u_beat_fifo.entry[0][0]$_DFFE_PN0P_/SCD
+capture  fast    setup  2.363          2.363          -0.3             u_ray_gen.vin_ready$_DFF_PN0_/D
+capture  fast    hold   0.069          0.069          +0.3             u_ray_gen.sine[8]$_DFFE_PN0P_/SCD
+bist     slow    setup  0.334          0.334          +0.0             u_part_se/rst_n
+bist     slow    hold   0.302          0.302          +0.0             u_router.u_beat_fifo.entry[0][0]$_DFFE_PN0P_/SCD
+bist     fast    setup  2.363          2.363          -0.3             u_ray_gen.vin_ready$_DFF_PN0_/D
+bist     fast    hold   0.069          0.069          +0.3             u_ray_gen.sine[8]$_DFFE_PN0P_/SCD
+=======  ======  =====  =============  =============  ===============  ====================================================
 
 One reference pin serves every corner in the hand-off SDC, where sign-off picks
 the register nearest the mean arrival at each corner in a session of its own.
@@ -232,8 +145,8 @@ without failing ``make views-check``.
 Checks and their bad inputs
 ---------------------------
 
-``make views-check`` fails when a partition figure, or a top figure read with
-sign-off's partition view, is more than 5 ps from sign-off's, or when a figure or
+``make views-check`` fails when a figure of either level, read with the
+hand-off views, is more than 5 ps from sign-off's, or when a figure or
 a check result is missing. ``make views-cases`` runs ``tests/cases/views/run.sh``,
 in which each check refuses a bad input: an SDC that sources a file and holds
 variables (``handoff_sdc.py``), a check result 50 ps off with a missing hold
@@ -248,13 +161,9 @@ Not checked
   removal and pulse-width checks on their own (they count into the worst figures).
 - The hand-off Liberty was not compared arc by arc with the abstract views, only
   through the top's slack above.
-- No DRC or LVS was run on the GDS views. The top's ``final.gds`` was rewritten
-  at 04:35 UTC on the day of this run by a rerun of the finishing step, outside
-  this work. Its DEF still has the hash that the top's sign-off recorded, but its
-  GDS does not, and whether the layouts differ beyond the file's write date was
-  not checked.
-- The top's shift SDC was written from the work tree's uncommitted
-  ``constraints/cmap_top/shift.sdc``, whose false path now names only the scan
-  flip-flops' D pins. Its slack still matched sign-off's, which judged the
-  committed file.
+- No DRC or LVS was run on the GDS views themselves. They are copies of the
+  final GDS that each level's sign-off judged, checked cell by cell.
+- The first figures above came from a work tree whose top finishing step had
+  been run again at 04:35, with ``constraints/cmap_top/shift.sdc`` not
+  yet committed. The release run was made from a clean checkout.
 - No netlist with supply pins was written.

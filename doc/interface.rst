@@ -601,3 +601,41 @@ The minimum low times cover the two synchronizer stages and the handshake
 registers of the crossings. The transfer registers of both crossings have no
 reset, so a reset on one side never changes the data that the other side is
 sampling.
+
+Resets in test mode
+~~~~~~~~~~~~~~~~~~~
+
+With SCAN_MODE current and ``scan_en`` low, ``rst_n`` and ``ring_rst_n`` reach
+every register of their domain directly, past the release synchronizer. This is
+how a scan tester resets the core between two capture edges with its clocks
+stopped.
+
+- Assertion is as in functional mode: every register with a reset takes its
+  reset value at once, with no clock edge. ``vin_ready`` and ``vout_valid`` are
+  0 while ``rst_n`` is low, and ``ring_out_frame`` and ``ring_out_data`` are 0
+  while ``ring_rst_n`` is low. Nothing is accepted meanwhile: no bin beat, and
+  no ring frame is forwarded or acted on.
+- There is no minimum low time in clock cycles: a pulse with the clock stopped
+  is enough. The pulse must last at least 5 ns. Its release must lie at least
+  one period of its clock before that clock's next rising edge, since the port
+  is timed to every register's reset pin as a path of one period, and after
+  the last edge under the previous pattern, since no hold check is made on it
+  (integration notes, Resets).
+- Release is two edges earlier than in functional mode. The first rising edge
+  of the reset's clock after the release is the first edge of normal work. The
+  ports then show, cycle for cycle, what they show after a functional release
+  two periods of that clock earlier. The node serves a frame whose byte 0 is
+  sampled at the second ``ring_clk`` edge after the release, because the first
+  edge sees ``ring_in_frame`` low. A frame already running at the first edge
+  is dropped whole, as after a functional release. After a core reset the
+  core copies the ring configuration, runs its clear-all and raises
+  ``vin_ready``, as after a functional reset.
+- Everything else is as in the table above: a core reset abandons a BIST run
+  with ``done`` low, a ring reset sends the ring's reset values to the core as a
+  change, and the TAP keeps its instruction, so SCAN_MODE stays current.
+
+SCAN_MODE may follow BIST_RUN while a run goes on. A run does not stop when
+BIST_RUN is replaced, so with ``scan_en`` low it completes and its result is
+kept, unless a core reset abandons it. Leaving SCAN_MODE through the TAP
+changes nothing in the core with ``rst_n`` high: both inputs of each bypass are
+then high.

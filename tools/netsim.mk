@@ -25,8 +25,8 @@ define netsim-prepare
 	cd $(NETSIM_BUILD)/$(1) && { echo "commit $$(git -C $(ROOT) rev-parse --short HEAD)"; \
 		stat -c '%y %n' $(NETSIM_TOP_NETLIST) $(NETSIM_PART_NETLIST); sha256sum cmap_top.v cmap_part.v; } > netlists.txt
 	cd $(NETSIM_BUILD)/$(1) && printf '%s\n' $(ROOT)/tb/cmap_tb_pkg.sv $(ROOT)/tb/cmap_sram_model.sv \
-		$(NETSIM_CELLS)/sg13g2_udp.v $(NETSIM_CELLS)/sg13g2_stdcell.v $(NETSIM_BUILD)/$(1)/cmap_part.v \
-		$(NETSIM_BUILD)/$(1)/cmap_top.v +incdir+$(ROOT)/tb/netlist +incdir+$(NETSIM_BUILD)/$(1) \
+		$(NETSIM_CELLS)/sg13g2_udp.v $(NETSIM_CELLS)/sg13g2_stdcell.v $(abspath $(NETSIM_BUILD)/$(1))/cmap_part.v \
+		$(abspath $(NETSIM_BUILD)/$(1))/cmap_top.v +incdir+$(ROOT)/tb/netlist +incdir+$(abspath $(NETSIM_BUILD)/$(1)) \
 		$(ROOT)/tb/netlist/$(2).sv > files.f
 endef
 
@@ -41,8 +41,8 @@ define netsim-run
 	grep -E "^(FIGURE|BENCH)" sim.log; echo "$(1): PASS"
 endef
 
-.PHONY: netlist-sim netlist-shift netlist-bist netlist-xcheck netlist-chains-test
-netlist-sim: netlist-shift netlist-bist netlist-xcheck
+.PHONY: netlist-sim netlist-shift netlist-bist netlist-xcheck netlist-xcheck-scan netlist-chains-test
+netlist-sim: netlist-shift netlist-bist netlist-xcheck netlist-xcheck-scan
 
 netlist-shift:
 	$(call netsim-prepare,$@,netlist_shift_tb)
@@ -63,6 +63,11 @@ netlist-bist:
 netlist-xcheck:
 	$(call netsim-prepare,$@,netlist_xcheck_tb)
 	$(call netsim-run,$@,netlist_xcheck_tb,+patterns=$(NETSIM_PATTERNS))
+
+# the same bench with its resets pulsed under SCAN_MODE while clk and ring_clk are stopped
+netlist-xcheck-scan:
+	$(call netsim-prepare,$@,netlist_xcheck_tb)
+	$(call netsim-run,$@,netlist_xcheck_tb,+patterns=$(NETSIM_PATTERNS) +test_mode_reset)
 
 netlist-chains-test:
 	python3 $(ROOT)/tb/netlist/test_scan_chains.py

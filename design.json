@@ -83,7 +83,8 @@
       "+test=config",
       "+test=flow",
       "+test=bistmid",
-      "+test=depth"
+      "+test=depth",
+      "+test=testreset +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/specification.rst",

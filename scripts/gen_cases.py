@@ -35,15 +35,25 @@ READY_WATCH = 0x16
 TAP_INSTRUCTION = 0x17
 RING_HOLD = 0x18
 VIN_STOP = 0x19
+TWIN = 0x1A
+TEST_RESET = 0x1B
+SWEEP_REPEAT = 0x1C
+RING_SEND = 0x1D
+RANDOM_START = 0x1E
 
 # sweep flags
 LATENCY = 1 << 0
 INTERVAL = 1 << 1
 JUNK = 1 << 2
+HELD = 1 << 3
 
 RESET_CORE = 1
 RESET_RING = 2
 RESET_TAP = 4
+
+# test-mode reset pulses
+PULSE_TEST = 1 << 2
+PULSE_ALIGN = 1 << 3
 
 INSTRUCTION_SCAN_MODE = 0b0100
 INSTRUCTION_BIST_RUN = 0b0101
@@ -68,6 +78,7 @@ class Case:
         self.clutter.reset(self.core)
         self.sweeps = 0
         self.header_bytes = [0] * 8
+        self.originals = {}
 
     def note_table(self, header):
         """Mark the table entries that the header reads while its bytes shift in, low byte first."""
@@ -89,6 +100,12 @@ class Case:
         """Queue one sweep; the core uses the ring's configuration as crossed before its header."""
         outputs, action, _ = self.clutter.sweep(header, video, self.core)
         self.note_table(header)
+        self.sweep_words(header, video, outputs, flags)
+        ordinal = self.sweeps
+        self.sweeps += 1
+        return ordinal, action
+
+    def sweep_words(self, header, video, outputs, flags):
         self.command(SWEEP, flags, *header.words())
         for index in range(0, cm.BINS, 4):
             self.stimulus.append(sum(video[index + lane] << (8 * lane) for lane in range(4)))
@@ -98,6 +115,18 @@ class Case:
                 data, detect = outputs[beat * LANES + lane]
                 word |= data << (8 * lane) | detect << (8 * LANES + lane)
             self.expected.append(word)
+
+    def sweep_again(self, header, video, flags=0):
+        """Queue a sweep; one with the header, video and answers of an earlier sweep repeats it by reference."""
+        outputs, action, _ = self.clutter.sweep(header, video, self.core)
+        key = (header, tuple(video), tuple(outputs))
+        if key not in self.originals:
+            self.originals[key] = (len(self.stimulus), len(self.expected) // BEATS)
+            self.note_table(header)
+            self.sweep_words(header, video, outputs, flags)
+        else:
+            pointer, answers = self.originals[key]
+            self.command(SWEEP_REPEAT, flags, (answers << 20) | pointer)
         ordinal = self.sweeps
         self.sweeps += 1
         return ordinal, action
@@ -764,6 +793,153 @@ def depth():
     return case
 
 
+def testreset():
+    """Core and ring resets pulsed with their clocks stopped and SCAN_MODE current, each against a functional twin."""
+    case = Case("testreset", 16)
+    header = cm.Header(0x2000, 0x0000, position(64.3), position(64.7))
+    video = noise_video(case)
+    both = RESET_CORE | RESET_RING
+    header_beats = 8 // LANES
+
+    def after_release(which):
+        if which & RESET_RING:
+            case.ring = cm.Config()
+        if which & RESET_CORE:
+            case.reset_model()
+
+    def pulse(which, test, store=0, compare=0, align=False, first_edge=False):
+        argument = which | (PULSE_TEST if test else 0) | (PULSE_ALIGN if align else 0) | store << 8 | compare << 12
+        case.command(TEST_RESET, argument, case.ring.clear_mean << 16 | int(first_edge) << 15 | cm.REG_CLEAR_MEAN << 8)
+
+    def first_beats(which):
+        ordinal, _ = case.sweep_again(header, video, HELD if which & RESET_CORE else 0)
+        case.stop_input(ordinal, header_beats + 64 // LANES)
+
+    def twin(place, which, test, offset=0, first_edge=False, store=1, compare=0):
+        mode = INSTRUCTION_SCAN_MODE if test else INSTRUCTION_BYPASS
+        if test:
+            store, compare = 0, store
+        case.command(TWIN)
+        case.reset_model(ring=True)
+
+        if place == "idle":
+            case.wait_clk(640)
+            case.command(TAP_INSTRUCTION, mode)
+            after_release(which)
+            first_beats(which)
+            pulse(which, test, store, compare, True, first_edge)
+
+        elif place == "clear_all":
+            case.command(TAP_INSTRUCTION, mode)
+            after_release(which)
+            first_beats(which)
+            case.wait_clk(150)
+            pulse(which, test, store, compare, first_edge=first_edge)
+
+        elif place in ("sweep", "deep"):
+            taking, _ = case.sweep_again(header, video)
+            if place == "sweep":
+                case.command(TAP_INSTRUCTION, mode)
+                case.wait_bin(taking, 1)
+            else:
+                case.wait_bin(taking, 100)
+                case.command(TAP_INSTRUCTION, mode)
+                case.wait_bin(taking, 700)
+            case.wait_clk(offset)
+            after_release(which)
+            if which & RESET_CORE:
+                first_beats(which)
+            else:
+                case.stop_input(taking, header_beats + 1500 // LANES)
+            pulse(which, test, store, compare, first_edge=first_edge)
+
+        elif place == "transfer":
+            case.command(TAP_INSTRUCTION, mode)
+            case.wait_ring(10)
+            case.command(RING_SEND, 0, (0x80 | cm.REG_CLEAR_MEAN) << 16 | 0x1000)
+            case.ring = cm.ring_write(case.ring, cm.REG_CLEAR_MEAN, 0x1000)
+            if which & RESET_CORE and not which & RESET_RING:
+                case.wait_clk(offset)
+            else:
+                case.wait_ring(offset)
+            after_release(which)
+            first_beats(which)
+            pulse(which, test, store, compare, first_edge=first_edge)
+
+        elif place == "bist":
+            # a bit of macro A of u_part_nw stuck at 1, found by the first r0 element
+            fault = (8, 0x040, 5, 1)
+            case.wait_clk(640)
+            case.fault(*fault)
+            case.command(BIST_RUN, 0)
+            case.command(TAP_INSTRUCTION, mode)
+            case.wait_clk(1500)
+            after_release(which)
+            if which & RESET_CORE:
+                first_beats(which)
+                pulse(which, test, store, compare, first_edge=first_edge)
+                case.command(BIST_STATUS, 0, *[0] * BIST_STATUS_WORDS)
+            else:
+                pulse(which, test, store, compare, first_edge=first_edge)
+                case.wait_clk(4600)
+                case.clutter.clear_all(case.core)
+                case.bist_status([fault])
+            case.command(FAULT, 0)
+
+        if test:
+            case.command(TAP_INSTRUCTION, INSTRUCTION_BYPASS)
+
+    def pair(place, which, offset=0, first_edge=False):
+        twin(place, which, False, offset, first_edge)
+        twin(place, which, True, offset, first_edge)
+
+    # from the random start: the TAP is reset alone and loads SCAN_MODE, with clk and ring_clk stopped
+    case.command(RANDOM_START)
+    case.command(TAP_INSTRUCTION, INSTRUCTION_SCAN_MODE)
+    case.reset_model(ring=True)
+    first_beats(both)
+    pulse(both, True, store=2, align=True, first_edge=True)
+    case.command(TAP_INSTRUCTION, INSTRUCTION_BYPASS)
+
+    # an idle block, the random start's release compared with the functional one
+    twin("idle", both, False, first_edge=True, compare=2)
+    twin("idle", both, True, first_edge=True)
+    pair("idle", RESET_CORE)
+    pair("idle", RESET_RING)
+
+    # during the clear-all that follows a reset
+    for which in (RESET_CORE, RESET_RING, both):
+        pair("clear_all", which, first_edge=which == RESET_RING)
+
+    # mid-sweep, the first bins in each stage of the pipeline, then deep in the sweep
+    for offset in range(12):
+        pair("sweep", RESET_CORE, offset)
+    for which in (RESET_RING, both):
+        pair("sweep", which, 3, first_edge=which == both)
+    for which in (RESET_CORE, RESET_RING, both):
+        pair("deep", which, 5, first_edge=which == RESET_RING)
+
+    # in each cycle of the configuration transfer after a write, which also spans a status transfer
+    for offset in range(10):
+        pair("transfer", RESET_RING, offset, first_edge=offset % 2 == 1)
+        pair("transfer", both, offset, first_edge=offset % 2 == 0)
+    for offset in range(40):
+        pair("transfer", RESET_CORE, offset)
+
+    # during a BIST run that has recorded a failure, with SCAN_MODE loaded after BIST_RUN
+    for which in (RESET_CORE, RESET_RING, both):
+        pair("bist", which, first_edge=which == both)
+
+    # the last release is followed by whole sweeps out of SCAN_MODE and a map check
+    twin("idle", both, False)
+    twin("idle", both, True)
+    case.resume_input()
+    case.sweep(cm.Header(0x2400, 0x0000, position(64.4), position(64.6)), noise_video(case), LATENCY)
+    case.drain()
+    case.map_check()
+    return case
+
+
 # commands of the partition bench's stimulus file
 P_END = 0x00
 P_BEAT = 0x01
@@ -1236,7 +1412,7 @@ def main():
         print(f"{case.name}: {len(case.stimulus)} stimulus words, {len(case.expected)} answers, {len(case.map_words) // 512} macro checks")
 
 
-CASES = [workload, bist, resets, scroll, steady, config, flow, bistmid, depth]
+CASES = [workload, bist, resets, scroll, steady, config, flow, bistmid, depth, testreset]
 
 if __name__ == "__main__":
     main()

@@ -101,3 +101,41 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["capture"]
 reason = "with SCAN_MODE current the reset synchronizers are bypassed, so the tester drives the core and ring resets of every register directly"
+
+# deliberate test bugs, each breaking a reset behaviour that no drawn mutant shows to the
+# resets and testreset runs; tb/README.rst names the check that catches each
+[[fault]]
+patch = "tests/cases/faults/fifo_sync_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/ring_out_frame_reset_high.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/tdo_reset_high.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/reset_clear_skipped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/ring_skip_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/ring_register_reset_value.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/tap_reset_bypass.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/ring_skip_cleared.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/test_bypass_removed.patch"
+fails = "bench"

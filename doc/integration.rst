@@ -146,7 +146,11 @@ changes take effect at the next header after a drain, without a clear.
 
 In capture, the reset synchronizers of ``rst_n`` and ``ring_rst_n`` are
 bypassed, so the tester drives the registers' resets directly. The TAP's
-synchronizer is never bypassed.
+synchronizer is never bypassed. A pattern can pulse a reset between two capture
+edges with its clock stopped: the pulse needs no clock edge, must last 5 ns, and
+must end at least one period before the next edge. The core and ring then work
+from the first edge after the release, two edges earlier than after a
+functional release (interface page, Resets in test mode).
 
 Modes
 -----

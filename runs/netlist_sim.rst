@@ -178,12 +178,34 @@ plus 1% and three ``tck`` cycles for the synchronizer of ``done``. The traced
 definitions name 152 cells differently from the stitched ones (79 at the top,
 73 in the partition), counted against the netlists.
 
+Resets in test mode
+-------------------
+
+``make netlist-xcheck-scan`` runs the four-state bench with ``+test_mode_reset``
+(``tb/netlist/README.rst``). In the CI run of commit ``a29afb9``, on netlists
+rebuilt there from a clean checkout, it passed in 1.5 s of wall time::
+
+    FIGURE test_mode_ready_cycles 527
+    FIGURE test_mode_core_ready_cycles 534
+    BENCH PASS
+
+After both resets ``vin_ready`` rose 527 ``clk`` edges after the release,
+against 537 for a functional release at the same clock phases: the core saves
+its two edges and the ring its two ``ring_clk`` periods in the configuration
+copy. After ``rst_n`` alone the figure is 534 with or without the bypass,
+because the copy's handshake with the ring hides the two saved edges, so the
+bench checks the bypass cell's output instead. In a run outside CI, with a copy
+of ``scan_entry.pat`` that loads IDCODE in place of SCAN_MODE, it failed with
+seven errors, among them ``test_mode is 0 after scan_entry.pat`` and ``ring
+read of register 00 forwarded 0 bytes``.
+
 Not checked
 -----------
 
 The runs have no delays, so they show neither hold nor setup in shift, and
 capture mode was not simulated. The shift run uses one pattern seed. The BIST
 run injects one stuck-at cell, and the wider fault set stays with the RTL
-bench's ``bist`` run. The four-state run releases the three resets together
-only, and counts the sweep's output beats without comparing their values with
+bench's ``bist`` run. The functional four-state run releases the three resets
+together only, the test-mode run pulses each reset in an idle block only, and
+both count the sweep's output beats without comparing their values with
 the model.

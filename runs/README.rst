@@ -279,3 +279,43 @@ paths, the diagnosis and the fix.
      - 0
      - 593,746
      - ``release_1.0.rst``
+   * - part-signoff-5
+     - partition
+     - whole sign-off, SIGNOFF PASS, release 1.1
+     - +0.419
+     - 0
+     - +0.076 (fast)
+     - -
+     - 0
+     - 595,842
+     - ``release_1.1.rst``
+   * - top-signoff-5
+     - top
+     - whole sign-off, SIGNOFF PASS, release 1.1
+     - +0.334
+     - 0
+     - +0.069 (fast)
+     - -
+     - 0
+     - 593,746
+     - ``release_1.1.rst``
+   * - part-release-2
+     - partition
+     - release bars, SIGNOFF PASS
+     - +0.419
+     - 0
+     - +0.076 (fast)
+     - -
+     - 0
+     - 595,842
+     - ``release_1.1.rst``
+   * - top-release-2
+     - top
+     - release bars, SIGNOFF PASS
+     - +0.334
+     - 0
+     - +0.069 (fast)
+     - -
+     - 0
+     - 593,746
+     - ``release_1.1.rst``

@@ -10,7 +10,7 @@ foreach name {top files liberty netlist reports} {
     error "synth.tcl: $name= is required"
   }
 }
-foreach {name default} {threads 1 macro_liberty {} block_liberty {} lef {} sdc {} sdc_dir {} parameters {} dont_use {} effort medium} {
+foreach {name default} {threads 1 macro_liberty {} block_liberty {} lef {} sdc {} sdc_dir {} parameters {} dont_use {} effort medium keep {}} {
   if {![dict exists $option $name]} {
     dict set option $name $default
   }
@@ -57,6 +57,13 @@ foreach pair [dict get $option parameters] {
   lappend parameters -parameter $pair
 }
 read_rtl -top [dict get $option top] {*}$parameters {*}$boxes {*}[dict get $option files]
+
+# keep=all keeps every module, for a breakdown of cells by unit; the netlist for layout is flat
+if {[dict get $option keep] eq "all"} {
+  set_keep_hierarchy -all
+} elseif {[llength [dict get $option keep]]} {
+  set_keep_hierarchy {*}[dict get $option keep]
+}
 
 set read_dir {}
 if {[dict get $option sdc_dir] ne ""} {

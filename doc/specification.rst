@@ -512,6 +512,78 @@ unit. One large item the plan did not budget is the top's four response FIFOs
 ``LANES`` = 2 put at 4,096 of its 5,001 flip-flops. Nothing was padded and no
 function was cut.
 
+Size recovery
+~~~~~~~~~~~~~
+
+``runs/area_breakdown.rst`` breaks the cells of release 1.1 down by unit and by
+what the layout adds. It shows where the 59,000 cells over the plan lie, and it
+is the reason that each change below cites. The largest items are the in-flight
+buffer (14,393 of a partition's 32,906 cells in a synthesis that keeps the
+hierarchy), the FIFOs of both levels, which shift every entry on a pop (a
+partition's input FIFO and write queue 4,346 cells, the top's four response
+FIFOs 9,949), the interpolator (7,689), and the multiplexer in front of every
+register that loads on a condition. Every change keeps the ports, the function,
+the latency and the throughput of this specification, the partition's 16-credit
+input contract and its 16-beat input FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Unit
+     - Reason
+   * - One adder per lane in place of one per entry. A lane's add reads the sums
+       of its entry through the one-hot entry select, adds, and writes the result
+       back into that entry only.
+     - ``cmap_cell_buffer``
+     - Every entry takes at most one add a cycle and at most ``LANES`` adds land
+       a cycle, so 16 sets of 72-bit adders do the work of one set a lane.
+   * - The entries' registers are clocked through a ``cmap_clock_gate`` for each
+       group that loads on one condition (the cell and its set on allocation, the
+       sums on allocation or an add, the value on a fill), with no hold
+       multiplexer.
+     - ``cmap_cell_buffer``
+     - A hold multiplexer costs one to two cells a bit, and a gate serves from 13
+       to 72 bits.
+   * - FIFOs keep their entries in place, written at a write pointer and read
+       through a multiplexer at a read pointer. Each slot is clocked through a
+       gate that opens on a push into it.
+     - ``cmap_part_fifo``, ``cmap_fifo``
+     - Shifting toward the head gives every bit a three-way multiplexer and
+       loads every slot on a pop.
+   * - The top's response FIFOs and output buffer are as deep as the measured
+       round trip of the router's credit loop at one lane, rounded up. The
+       router's limit on beats outstanding up to ``vout`` follows that depth,
+       while the partitions' credit stays 16.
+     - ``cmap_interp``, ``cmap_router``
+     - A depth beyond the round trip never fills at full rate, and the limit on
+       outstanding beats keeps every FIFO from overflowing whatever the depth.
+   * - Each interpolation step forms ``a + (((b - a) f) >> 8)`` with one signed
+       multiplier, where the two products formed ``(a (256 - f) + b f) >> 8``.
+     - ``cmap_interp``
+     - ``256 a`` is a multiple of 256, so the two forms are equal for every
+       input, and half the multipliers go.
+
+The reciprocal and sine tables stay as they are (317 and 474 cells), and so does
+the in-flight buffer's depth of 16 entries, since the partition testbench drives
+a new cell on every beat. A partition holds the 13 entries that the sustained
+rate needs, and the deadlock argument of section Partition needs the rest.
+
+The layout adds about 4,900 cells to a partition between synthesis and the
+final layout (port buffers, ties, fanout and timing repair, the clock tree and
+hold buffers) and about 5,000 to the top. Repair is given the slack that each
+stage measures, and the placer's timing-driven repair is not kept, so that
+cells are not upsized on paths with slack to spare.
+
+The outlines are then drawn again from the new cell areas by the rules of
+section Floorplan: the partition near square at 66% utilization within 2 points
+at the final placement, with its macros along the outer edges and its ports on
+the edge facing the spine, and the spine at about 56% of its rows with the
+top's own cells. The die stays near 1.15:1 and within the locked die-area goals
+of 1.8 mm2 for a partition and 8.39 mm2 for the top. The power grid, the scan
+chains (24, balanced within 1%), the lockup latches and the hand-off views are
+made again for the new outlines.
+
 Floorplan
 ---------
 
@@ -602,19 +674,73 @@ rail of 0.31 ohm per um the stretch adds about 3.3 mV to the 5 to 6 mV of the
 trunks, and 150 um between stacks adds under 0.2 mV. The edge channels hold no
 rows and need no straps.
 
-Clock tree of the partition
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Clock distribution
+~~~~~~~~~~~~~~~~~~
 
-The partition's register tree is built with clusters of at most eight sinks,
-because the kit's cells allow a fanout of eight, and about 160 um between
-buffers. The eight SRAM clock pins (``A_CLK`` and ``A_BIST_CLK`` of the four
-macros) are taken off the clock net before the tree is built and driven
-afterwards by a branch of their own from the clock pin, one buffer beside the
-pin and one beside each macro. The macros therefore see the clock about 1.3 ns
-ahead of the registers at the slow corner and 0.55 ns at the fast corner, more
-than the 0.8 ns and 0.3 ns that the SRAM input hold needs. The read path gains
-the same time, and ``A_MEN`` and ``A_WEN``, whose setup is positive, keep more
-than 4 ns of slack.
+``clk`` is a designed network at both levels, and no delay in it is built of
+chains of small buffers. The bar is a worst arrival at any register of 2.9 ns
+from the top's ``clk`` pin at the slow corner, and the aim is 2.6 ns. Release
+1.1 reached 3.12 to 3.47 ns, of which about 1.9 ns lay inside a partition.
+
+The budget follows from the SRAMs. Their clock pins (``A_CLK`` and
+``A_BIST_CLK`` of the four macros) are taken off the clock net before the tree
+is built and driven afterwards by a branch of their own from the partition's
+clock pin, one buffer beside the pin and one beside each macro. That branch
+reaches the macros about 0.65 ns after the pin at the slow corner, and the SRAM
+input hold needs them to see the clock 0.8 ns ahead of the registers at the slow
+corner and 0.3 ns at the fast corner. A partition's registers therefore need an
+insertion of about 1.45 ns and gain nothing from less. Release 1.1 gave 1.2 ns
+of advance, so about 0.4 ns of its partition insertion bought nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Root
+     - Structure
+     - Insertion (slow)
+   * - ``cmap_part``
+     - ``clk`` pin on the east edge
+     - from the pin, a trunk of ``sg13g2_buf_16`` stages at most 300 um apart,
+       then levels of ``sg13g2_buf_8`` down to leaf clusters of at most eight
+       sinks within 60 um; the clock gates are sinks of the trunk levels, and the
+       tree below each gate is built like the rest
+     - 1.45 ns aim, 1.6 ns limit, at the registers
+   * - ``cmap_top``
+     - ``clk`` pin at the north edge of the spine
+     - a trunk of ``sg13g2_buf_16`` stages down the spine to a branch point
+       level with the channel between the partition rows, from which equal
+       branches reach the four partitions' clock pins; the top's registers hang
+       on the same trunk through levels of ``sg13g2_buf_8`` and leaf clusters
+       of at most eight
+     - 0.9 ns to the partitions' pins, and at the top's registers within 0.3 ns
+       of the partitions' register arrival
+
+The kit allows a fanout of eight, which binds every level. A register at the
+top that talks to a partition port has at most 0.3 ns of skew against the
+partition's registers, which the half-period port budgets hold. The delay that
+brings the top's registers level with the partitions' is taken as levels of
+full-size buffers along the spine trunk, not as chains at the leaves.
+
+The figures recorded for each level against release 1.1 are insertion, skew,
+skew between the registers on both sides of each partition boundary, and the
+number of clock cells.
+
+Reset and scan-enable distribution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` after its synchronizer, ``ring_rst_n`` after its synchronizer and
+``scan_en`` from its pin are each distributed by a planned buffer tree rather
+than by repair's buffering. At each level a tree has a root buffer
+(``sg13g2_buf_16``) beside its source, a trunk along the spine or, in a
+partition, along the port edge, and leaf buffers (``sg13g2_buf_8``) each serving
+at most eight loads within 60 um. The transition target at every load is 0.4 ns
+at the slow corner, against the 0.56 ns that release 1.1 reached on the top's
+worst reset path. The port-visible reset behaviour of the interface page does
+not change, in functional or test mode, and the reset bypass cells
+(``u_reset_sync_core.u_bypass``, ``u_reset_sync_ring.u_bypass``) and
+``u_tap.test_mode`` keep their names. The worst release slack and the worst
+transition on each net are recorded against release 1.1.
 
 RTL freeze
 ----------

@@ -15,6 +15,7 @@ all: part-place top-place
 -include flow/test_files.mk
 -include flow/pictures.mk
 -include flow/shift_hold.mk
+-include flow/area.mk
 
 .PHONY: test model
 test:

@@ -319,3 +319,13 @@ paths, the diagnosis and the fix.
      - 0
      - 593,746
      - ``release_1.1.rst``
+   * - area-breakdown
+     - both levels
+     - synthesis with every module kept; release 1.1's stage DEFs counted
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 490,463 and 482,687 (kept hierarchy)
+     - ``area_breakdown.rst``

@@ -125,6 +125,7 @@ $(PART_BUILD)/cts.def: $(PART_BUILD)/cts.inputs
 		$(PNR_RUN) flow/cmap_part/report_stage.tcl > $(PART_BUILD)/cts_report.log 2>&1 \
 		|| { tail -20 $(PART_BUILD)/cts_report.log; exit 1; }
 	grep -E "^(setup|hold|sram)" $(PART_BUILD)/cts_timing.txt
+	grep -E "^clock (clk|pin)|levels" $(PART_BUILD)/cts_clock.txt
 
 $(PART_BUILD)/groute.inputs: $(PART_BUILD)/cts.def $(PART_CONFIG) $(PART_HOOKS) FORCE
 	$(call content-stamp,)
@@ -136,6 +137,7 @@ $(PART_BUILD)/groute.def: $(PART_BUILD)/groute.inputs
 		$(PNR_RUN) flow/cmap_part/report_stage.tcl > $(PART_BUILD)/groute_report.log 2>&1 \
 		|| { tail -20 $(PART_BUILD)/groute_report.log; exit 1; }
 	grep -E "^(setup|hold|sram)" $(PART_BUILD)/groute_timing.txt
+	grep -E "^clock (clk|pin)|levels" $(PART_BUILD)/groute_clock.txt
 
 $(PART_BUILD)/route.inputs: $(PART_BUILD)/groute.def $(PART_CONFIG) $(PART_HOOKS) FORCE
 	$(call content-stamp,)
@@ -147,6 +149,7 @@ $(PART_BUILD)/routed.def: $(PART_BUILD)/route.inputs
 		$(PNR_RUN) flow/cmap_part/report_stage.tcl > $(PART_BUILD)/routed_report.log 2>&1 \
 		|| { tail -20 $(PART_BUILD)/routed_report.log; exit 1; }
 	grep -E "^(setup|hold|sram)" $(PART_BUILD)/routed_timing.txt
+	grep -E "^clock (clk|pin)|levels" $(PART_BUILD)/routed_clock.txt
 
 # router DRC, antennas, unrouted nets and slack of the routed partition
 .PHONY: part-route-check

@@ -102,6 +102,7 @@ $(TOP_BUILD)/cts.def: $(TOP_BUILD)/cts.inputs
 		$(PNR_RUN) flow/cmap_top/report_stage.tcl > $(TOP_BUILD)/cts_report.log 2>&1 \
 		|| { tail -20 $(TOP_BUILD)/cts_report.log; exit 1; }
 	grep -E "^(setup|hold|latency)" $(TOP_BUILD)/cts_timing.txt
+	grep -E "^clock (clk|pin)|levels" $(TOP_BUILD)/cts_clock.txt
 
 $(TOP_BUILD)/groute.inputs: $(TOP_BUILD)/cts.def $(TOP_CONFIG) $(TOP_HOOKS) FORCE
 	$(call content-stamp,)
@@ -114,6 +115,7 @@ $(TOP_BUILD)/groute.def: $(TOP_BUILD)/groute.inputs
 		$(PNR_RUN) flow/cmap_top/report_stage.tcl > $(TOP_BUILD)/groute_report.log 2>&1 \
 		|| { tail -20 $(TOP_BUILD)/groute_report.log; exit 1; }
 	grep -E "^(setup|hold|latency)" $(TOP_BUILD)/groute_timing.txt
+	grep -E "^clock (clk|pin)|levels" $(TOP_BUILD)/groute_clock.txt
 
 $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/groute.def $(TOP_CONFIG) $(TOP_HOOKS) FORCE
 	$(call content-stamp,)
@@ -126,6 +128,7 @@ $(TOP_BUILD)/routed.def: $(TOP_BUILD)/route.inputs
 		$(PNR_RUN) flow/cmap_top/report_stage.tcl > $(TOP_BUILD)/routed_report.log 2>&1 \
 		|| { tail -20 $(TOP_BUILD)/routed_report.log; exit 1; }
 	grep -E "^(setup|hold|latency)" $(TOP_BUILD)/routed_timing.txt
+	grep -E "^clock (clk|pin)|levels" $(TOP_BUILD)/routed_clock.txt
 
 # router DRC, antennas, unrouted nets and slack of the routed top
 top-route-check: $(TOP_BUILD)/routed.def

@@ -47,6 +47,10 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# repair at placement works from measured slack, so the placer's own buffering and
+# the synthesis buffers are not kept
+export GPL_KEEP_OVERFLOW = 0
+export REMOVE_ABC_BUFFERS = 1
 
 # repair
 export POST_RESIZE_TCL = $(CMAP_FLOW)/repair_place.tcl
@@ -54,8 +58,8 @@ export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.1
 
 # clock tree: IHP's fanout limit of 8 binds the leaves and the root
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 160
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -distance_between_buffers 300 \
+  -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
 export PRE_CTS_TCL = $(CMAP_FLOW)/sram_clock_detach.tcl
 export POST_CTS_TCL = $(CMAP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -31,7 +31,7 @@ dict for {name pins} $macros {
     lappend sram_pins [get_pins $name/$pin]
   }
 }
-insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $sram_pins -location [list $port_x $port_y] \
+insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $sram_pins -location [list $port_x $port_y] \
   -buffer_name sram_clock_root -net_name sram_clock_root
 
 set gap_x [expr {($::env(CMAP_HALO_X) + 6.0) * $dbu}]
@@ -46,7 +46,7 @@ dict for {name pins} $macros {
     R90 { set pin_x [expr {[$box xMax] + $gap_x}] }
   }
   regexp {u_mem_([abcd])} $name -> letter
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap pin $pins { get_pins $name/$pin }] \
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap pin $pins { get_pins $name/$pin }] \
     -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
     -buffer_name sram_clock_$letter -net_name sram_clock_$letter
 }

@@ -48,6 +48,7 @@ export IO_PLACER_V = Metal2
 # place
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
@@ -64,8 +65,8 @@ export SKIP_CRIT_VT_SWAP = 1
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -distance_between_buffers 800 \
+  -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export CMAP_TOP_SDC := $(PROJECT_DIR)/constraints/cmap_top/cmap_top.sdc

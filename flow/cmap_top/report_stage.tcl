@@ -114,3 +114,7 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 >> $::e
 report_clock_latency -digits 3 >> $::env(CMAP_REPORT)
 report_design_area >> $::env(CMAP_REPORT)
 write_def $::env(CMAP_DEF)
+
+# clock arrival and clock cells
+set ::env(CMAP_CLOCK_REPORT) [string map {_timing.txt _clock.txt} $::env(CMAP_REPORT)]
+source [file dirname [info script]]/../clock_report.tcl

@@ -40,6 +40,7 @@
     "plusargs": [
       "+test=part_workload",
       "+test=part_sweeps",
+      "+test=part_column",
       "+test=part_fill",
       "+test=part_replay",
       "+test=part_bist",

@@ -1221,6 +1221,18 @@ def part_sweeps():
     return case
 
 
+def part_column():
+    case = PartCase("part_column", 13)
+    part_sets(case)
+    case.clear_all(0)
+    short = cm.Config(bin_step=0x0400, map_radius=16)
+
+    # the shortest step due north along a column of cell centres takes a cell's weight sum past 2^14 before its last add
+    case.ray(cm.Header(0x0000, 0x0000, position(64.5), position(64.5)), short, noise_video(case))
+    case.map_check()
+    return case
+
+
 def part_fill():
     case = PartCase("part_fill", 12)
     part_sets(case)
@@ -1400,7 +1412,7 @@ def part_resets():
     return case
 
 
-PART_CASES = [part_workload, part_sweeps, part_fill, part_replay, part_bist, part_resets]
+PART_CASES = [part_workload, part_sweeps, part_column, part_fill, part_replay, part_bist, part_resets]
 
 
 def main():

@@ -20,8 +20,8 @@ export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist
 export CORNERS = slow fast
 
 # floorplan
-export DIE_AREA = 0 0 1339.68 1341.90
-export CORE_AREA = 3.84 3.78 1335.84 1338.12
+export DIE_AREA = 0 0 1329.60 1285.20
+export CORE_AREA = 3.84 3.78 1325.76 1281.42
 export MAKE_TRACKS = $(CMAP_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(CMAP_FLOW)/routing_layers.tcl
 export POST_FLOORPLAN_TCL = $(CMAP_FLOW)/scan_swap.tcl
@@ -58,7 +58,7 @@ export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.1
 
 # clock tree: IHP's fanout limit of 8 binds the leaves and the root
-export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -distance_between_buffers 300 \
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -distance_between_buffers 600 \
   -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
 export PRE_CTS_TCL = $(CMAP_FLOW)/sram_clock_detach.tcl
 export POST_CTS_TCL = $(CMAP_FLOW)/post_cts.tcl

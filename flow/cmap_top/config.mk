@@ -15,7 +15,7 @@ export ADDITIONAL_TYP_LIBS = $(CMAP_PART_TYP_LIB)
 export CORNERS = slow fast
 
 # floorplan
-export SPINE_WIDTH = 360.0
+export SPINE_WIDTH = 345.6
 export EDGE_CHANNEL_X = 9.6
 export EDGE_CHANNEL_Y = 18.9
 export PARTITION_CHANNEL = 18.9

@@ -1,7 +1,8 @@
 Design review
 =============
 
-Two reviews of the plan, made from the requirements and the plan alone, found
+Two reviews of the plan, made from the requirements and the plan alone, and a
+third of the size-recovery, clock and reset plan in the specification, found
 the cases below. Each was worked as a concrete case against the plan. The fix is in the specification and interface pages as
 they stand. The last column names the bench run (``+test=NAME``), assertion or
 flow run in this repository that covers the case. A case whose covering run does
@@ -147,8 +148,8 @@ Second review
        different beats were mixed.
      - high
      - Latency is fixed only without stalls. The top has a response FIFO per
-       partition, and the router keeps at most 16 beats outstanding up to
-       ``vout``, so no FIFO can overflow.
+       partition, and the router keeps at most as many beats outstanding up to
+       ``vout`` as each FIFO holds (13), so no FIFO can overflow.
      - ``+test=flow`` (one cell per bin, so partitions stall at different
        times while the others answer), the message model in
        ``model/murphi``. A stall on a queued write-back cannot be forced from
@@ -170,3 +171,102 @@ Second review
        reset, before its clear-all and before ``vin_ready`` rises. A ring reset
        alone sends the reset values to the core as a change.
      - ``+test=config`` and ``+test=resets`` (core reset after ring writes)
+
+Third review
+------------
+
+The third review read the requirements, the specification with its sections
+Size recovery, Clock distribution and Reset and scan-enable distribution, and
+the RTL, before the RTL changed. Its estimates were scaled from the release 1.1
+sign-off timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - With the registers at 1.45 ns and the SRAM branch at 0.65 ns, the SRAM
+       clock advance at the fast corner came to about 0.33 ns against the
+       0.34 ns that release 1.1's worst SRAM input hold implies, so repair
+       would have put delay cells on a hundred or more macro pins.
+     - high
+     - The SRAM branch is an ``sg13g2_buf_16`` at the pin and an
+       ``sg13g2_buf_8`` at each macro, and the partition's register tree keeps
+       an insertion of about 1.5 ns. The routed partition has 0.99 ns of
+       advance at the slow corner and 0.40 ns at the fast corner.
+     - partition sign-off hold on every ``A_*`` and ``A_BIST_*`` pin at both
+       corners; ``sram clock advance`` in the stage reports
+   * - T2
+     - A FIFO read in place puts a 16-way multiplexer in front of the input
+       FIFO's head, on the look-up path that had 0.57 ns of slack.
+     - medium
+     - Measured before a registered head was added. The partition's worst
+       setup slack after routing is +0.62 ns with the head read in place, so
+       the head stays a multiplexer output.
+     - partition sign-off slack; ``+test=part_fill`` and ``+test=part_replay``
+   * - T3
+     - The adder per lane reads the entry's sums through a 16-way select.
+       Registering that read to save time would lose one bin's term whenever
+       consecutive beats add into one cell.
+     - medium
+     - The read, add and write stay in one cycle. The add path left the
+       partition's 20 worst paths in synthesis.
+     - ``+test=part_sweeps``, ``+test=part_column`` and ``+test=part_replay``
+       against the model; partition sign-off slack
+   * - T4
+     - In ``cmap_interp`` the weight of the odd partition runs from 0 to 256.
+       Held in 8 bits, a weight of 256 became 0, and an unsigned sum made the
+       shift logical.
+     - medium
+     - Each step forms ``a + ((b - a) w) >>> 8`` with ``w`` in a signed 10-bit
+       variable and a signed 27-bit product. The simulator computed the product
+       wrongly when the weight was written inline as ``$signed({1'b0, w})``, so
+       the weight has its own variable.
+     - ``+test=scroll`` and every run against the model; a random comparison of
+       2 million operand sets with the two-multiplier form, outside sign-off;
+       the equivalence proof of the top's netlist against the RTL
+   * - T5
+     - The interpolator's x stage had 0.56 ns of slack, and the rewrite adds a
+       subtraction and a FIFO read multiplexer in front of it.
+     - medium
+     - Measured. The routed top has +0.68 ns of setup slack at the slow corner.
+     - top sign-off slack
+   * - T6
+     - The partitions' credit loop takes 4 to 5 cycles, but full rate is set by
+       the outstanding count, reserved on ``vin`` and retired at ``vout``. A
+       depth sized from the credit loop would have cut throughput to about 40%.
+     - medium
+     - The outstanding limit and the depth of the response FIFOs, the beat FIFO
+       and the output buffer are ``RESPONSE_DEPTH`` (13): 12 cycles from
+       reservation to ``vout`` and one for the ``room`` register. The partition
+       credit stays 16. At 12 the workload's sweep ratio was 1.118.
+     - ``+test=workload`` (``sweep_ratio`` 1.035), ``+test=depth`` and
+       ``+test=flow``
+   * - T7
+     - A skew of up to 0.3 ns either way across a partition boundary leaves
+       about 0.03 ns of hold on the response nets at the fast corner when the
+       top's registers are late.
+     - low
+     - The bound is one-sided: the top's registers arrive no later than the
+       partitions' registers and at most 0.3 ns earlier.
+     - top sign-off hold at the partition pins; ``make flat-timing``
+   * - T8
+     - Output buffer slots without a reset would leave ``vout_first`` unknown
+       after reset until the first push.
+     - low
+     - The slots of ``cmap_fifo`` keep their asynchronous reset behind their
+       clock gates.
+     - ``make netlist-xcheck`` and ``netlist-xcheck-scan``
+   * - T9
+     - The specification cited a breakdown record that was not in the
+       repository, and sentences on the shift skew and the 16 outstanding beats
+       would go out of date.
+     - low
+     - ``runs/area_breakdown.rst`` with ``make area-synth area-breakdown``, and
+       the sentences updated with the change.
+     - this page, the specification

@@ -181,6 +181,15 @@ outstanding between the router and ``vout``. An outstanding beat therefore
 always has room in its partition, its response FIFOs, the interpolator and the
 output buffer, and no stage behind the router ever stalls.
 
+A partition's credits start at 16, the depth of its input FIFO. The limit on
+outstanding beats is ``RESPONSE_DEPTH`` in ``cmap_top``, 13, which is also the
+depth of the four response FIFOs, the router's beat FIFO and the output buffer.
+A bin beat counts as outstanding from its reservation on ``vin`` until it leaves
+``vout``. At one lane with ``vout_ready`` high that takes 12 cycles, 10 of them
+after the router issues the beat, and ``room`` reaches ``vin_ready`` through a
+register, so 13 beats keep the input at full rate. With a limit of 12 the
+workload's sweeps take 4,579 cycles in place of 4,238.
+
 Partition
 ---------
 
@@ -680,17 +689,19 @@ Clock distribution
 ``clk`` is a designed network at both levels, and no delay in it is built of
 chains of small buffers. The bar is a worst arrival at any register of 2.9 ns
 from the top's ``clk`` pin at the slow corner, and the aim is 2.6 ns. Release
-1.1 reached 3.12 to 3.47 ns, of which about 1.9 ns lay inside a partition.
+1.1 reached 3.12 to 3.47 ns, of which up to 1.97 ns lay inside a partition and
+about 1.5 ns before the partitions' pins, padded with chains of ``sg13g2_buf_1``.
 
 The budget follows from the SRAMs. Their clock pins (``A_CLK`` and
 ``A_BIST_CLK`` of the four macros) are taken off the clock net before the tree
 is built and driven afterwards by a branch of their own from the partition's
-clock pin, one buffer beside the pin and one beside each macro. That branch
-reaches the macros about 0.65 ns after the pin at the slow corner, and the SRAM
-input hold needs them to see the clock 0.8 ns ahead of the registers at the slow
-corner and 0.3 ns at the fast corner. A partition's registers therefore need an
-insertion of about 1.45 ns and gain nothing from less. Release 1.1 gave 1.2 ns
-of advance, so about 0.4 ns of its partition insertion bought nothing.
+clock pin, an ``sg13g2_buf_16`` beside the pin and an ``sg13g2_buf_8`` beside
+each macro. That branch reaches the macros about 0.5 ns after the pin at the
+slow corner and 0.25 ns at the fast corner. The SRAM input hold needs the
+registers that drive the macros to see the clock at least 0.8 ns later at the
+slow corner and 0.34 ns later at the fast corner, so a partition's registers
+need an insertion of about 1.4 ns and gain nothing from less. Release 1.1 gave
+1.3 ns of advance, so about 0.4 ns of its partition insertion bought nothing.
 
 .. list-table::
    :header-rows: 1
@@ -701,26 +712,23 @@ of advance, so about 0.4 ns of its partition insertion bought nothing.
      - Insertion (slow)
    * - ``cmap_part``
      - ``clk`` pin on the east edge
-     - from the pin, a trunk of ``sg13g2_buf_16`` stages at most 300 um apart,
-       then levels of ``sg13g2_buf_8`` down to leaf clusters of at most eight
-       sinks within 60 um; the clock gates are sinks of the trunk levels, and the
-       tree below each gate is built like the rest
-     - 1.45 ns aim, 1.6 ns limit, at the registers
+     - ``sg13g2_buf_16`` at the root and ``sg13g2_buf_8`` and ``sg13g2_buf_16``
+       below it, at most 600 um apart, down to leaf clusters of at most eight
+       sinks within 100 um. The clock gates are sinks of the upper levels, and
+       the tree below each gate is built like the rest.
+     - 1.4 ns aim, 1.6 ns limit, at the registers
    * - ``cmap_top``
      - ``clk`` pin at the north edge of the spine
-     - a trunk of ``sg13g2_buf_16`` stages down the spine to a branch point
-       level with the channel between the partition rows, from which equal
-       branches reach the four partitions' clock pins; the top's registers hang
-       on the same trunk through levels of ``sg13g2_buf_8`` and leaf clusters
-       of at most eight
-     - 0.9 ns to the partitions' pins, and at the top's registers within 0.3 ns
-       of the partitions' register arrival
+     - a trunk of ``sg13g2_buf_16`` stages at most 800 um apart down the spine,
+       from which the partitions' clock gates and, behind them, the partitions'
+       pins are reached, and the top's registers through levels of
+       ``sg13g2_buf_8`` and leaf clusters of at most eight within 100 um
+     - 1.0 ns to the partitions' pins. The top's registers arrive no later than
+       the partitions' registers and at most 0.3 ns earlier
 
-The kit allows a fanout of eight, which binds every level. A register at the
-top that talks to a partition port has at most 0.3 ns of skew against the
-partition's registers, which the half-period port budgets hold. The delay that
-brings the top's registers level with the partitions' is taken as levels of
-full-size buffers along the spine trunk, not as chains at the leaves.
+The kit allows a fanout of eight, which binds every level. The top's tree is
+balanced against the partitions' insertion from their timing views, so the
+skew across a partition boundary stays within the half-period port budgets.
 
 The figures recorded for each level against release 1.1 are insertion, skew,
 skew between the registers on both sides of each partition boundary, and the

@@ -21,7 +21,7 @@ FORCE:
 
 PART_BUILD := $(BUILD)/cmap_part
 PART_CONFIG := $(ROOT)/flow/cmap_part/config.mk
-PART_HOOKS := $(wildcard $(ROOT)/flow/cmap_part/*.tcl) $(ROOT)/flow/scan_chains.tcl
+PART_HOOKS := $(wildcard $(ROOT)/flow/cmap_part/*.tcl) $(ROOT)/flow/scan_chains.tcl $(ROOT)/flow/buffer_tree.tcl
 PART_SDC := $(ROOT)/constraints/cmap_part/cmap_part.sdc
 PART_RESULTS := $(PART_BUILD)/orfs/results/ihp-sg13g2/cmap_part/base
 PART_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROOT)/designs/cmap_part.json)
@@ -156,6 +156,16 @@ $(PART_BUILD)/routed.def: $(PART_BUILD)/route.inputs
 part-route-check: $(PART_BUILD)/routed.def
 	cd $(ROOT) && python3 scripts/check_route.py cmap_part --metrics $(PART_BUILD)/orfs/logs/ihp-sg13g2/cmap_part/base/5_2_route.json \
 		--timing $(PART_BUILD)/routed_timing.txt --def $(PART_BUILD)/routed.def
+
+# reset and scan-enable trees of the routed partition: buffers, levels, insertion, slew and slack
+PART_TREES = reset rst_n scan_enable scan_en
+
+.PHONY: part-trees
+part-trees: $(PART_BUILD)/routed.def
+	$(PART_STAGE_REPORT) CMAP_DB=$(PART_RESULTS)/5_route.odb CMAP_PARASITICS=extraction CMAP_TREES="$(PART_TREES)" \
+		CMAP_REPORT=$(PART_BUILD)/trees.txt $(PNR_RUN) flow/tree_report.tcl > $(PART_BUILD)/trees.log 2>&1 \
+		|| { tail -20 $(PART_BUILD)/trees.log; exit 1; }
+	cat $(PART_BUILD)/trees.txt
 
 # finish, views and sign-off
 KIT_SRAM_GDS ?= $(KIT_DIR)/gds/$(KIT_SRAM).gds

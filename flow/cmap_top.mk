@@ -1,6 +1,6 @@
 TOP_BUILD := $(BUILD)/cmap_top
 TOP_CONFIG := $(ROOT)/flow/cmap_top/config.mk
-TOP_HOOKS := $(wildcard $(ROOT)/flow/cmap_top/*.tcl) $(ROOT)/flow/cmap_top/outline.py $(ROOT)/flow/scan_chains.tcl
+TOP_HOOKS := $(wildcard $(ROOT)/flow/cmap_top/*.tcl) $(ROOT)/flow/cmap_top/outline.py $(ROOT)/flow/scan_chains.tcl $(ROOT)/flow/buffer_tree.tcl
 TOP_SDC := $(ROOT)/constraints/cmap_top/cmap_top.sdc
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/ihp-sg13g2/cmap_top/base
 TOP_THREADS := 4
@@ -134,6 +134,16 @@ $(TOP_BUILD)/routed.def: $(TOP_BUILD)/route.inputs
 top-route-check: $(TOP_BUILD)/routed.def
 	cd $(ROOT) && python3 scripts/check_route.py cmap_top --metrics $(TOP_LOGS)/5_2_route.json \
 		--timing $(TOP_BUILD)/routed_timing.txt --def $(TOP_BUILD)/routed.def
+
+# reset and scan-enable trees of the routed top: buffers, levels, insertion, slew and slack
+TOP_TREES = core_reset u_reset_sync_core.u_bypass/X ring_reset u_reset_sync_ring.u_bypass/X scan_enable scan_en
+
+.PHONY: top-trees
+top-trees: $(TOP_BUILD)/routed.def
+	$(TOP_STAGE_REPORT) CMAP_DB=$(TOP_RESULTS)/5_route.odb CMAP_PARASITICS=extraction CMAP_TREES="$(TOP_TREES)" \
+		CMAP_REPORT=$(TOP_BUILD)/trees.txt $(PNR_RUN) flow/tree_report.tcl > $(TOP_BUILD)/trees.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/trees.log; exit 1; }
+	cat $(TOP_BUILD)/trees.txt
 
 # finish and sign-off
 KLAYOUT_RUN ?= klayout -b

@@ -20,8 +20,8 @@ export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist
 export CORNERS = slow fast
 
 # floorplan
-export DIE_AREA = 0 0 1329.60 1285.20
-export CORE_AREA = 3.84 3.78 1325.76 1281.42
+export DIE_AREA = 0 0 1342.56 1296.54
+export CORE_AREA = 3.84 3.78 1338.72 1292.76
 export MAKE_TRACKS = $(CMAP_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(CMAP_FLOW)/routing_layers.tcl
 export POST_FLOORPLAN_TCL = $(CMAP_FLOW)/scan_swap.tcl
@@ -51,6 +51,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # the synthesis buffers are not kept
 export GPL_KEEP_OVERFLOW = 0
 export REMOVE_ABC_BUFFERS = 1
+
+# reset and scan-enable trees, built before repair and kept by it
+export PRE_RESIZE_TCL = $(CMAP_FLOW)/reset_trees.tcl
 
 # repair
 export POST_RESIZE_TCL = $(CMAP_FLOW)/repair_place.tcl

@@ -57,6 +57,10 @@ foreach net [$block getNets] {
   }
 }
 
+# scan-enable leaves beside the clock gates, which the tree builder moved
+source [file join [file dirname [info script]] .. buffer_tree.tcl]
+follow_clock_gates scan_enable
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 source $::env(CMAP_SDC)

@@ -10,7 +10,12 @@ proc add_diode {block diode net x y} {
   set inst [odb::dbInst_create $block $diode "antenna_part_$count"]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+
+  # the reset and scan-enable trees are dont_touch, which also bars new connections
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$inst findITerm A] connect $net
+  $net setDoNotTouch $kept
   incr count
 }
 

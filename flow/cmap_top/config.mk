@@ -54,6 +54,9 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 
+# reset and scan-enable trees, built before repair and kept by it
+export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/reset_trees.tcl
+
 # repair
 export TIE_SEPARATION = 5
 export MAX_REPAIR_BUFFER_COUNT = 20000

@@ -407,7 +407,7 @@ edges.
    * - ``test_mode``
      - in
      - 1
-     - high in the scan modes
+     - high in the scan modes; not read inside the partition (see below)
    * - ``scan_en``
      - in
      - 1
@@ -523,6 +523,12 @@ edges.
      - out
      - 6
      - lowest failing bit of that word
+
+The partition does not read ``test_mode``. Its reset arrives already bypassed
+by the top's reset synchronizer in test mode, and ``scan_en`` alone opens its
+clock gates for shift, so it has nothing to switch. The port stays because the
+partition's port list is shared by its timing views, its testbench and the
+top's netlist, and synthesis leaves the input unconnected.
 
 The input FIFO holds at least as many beats as the top keeps outstanding, so the
 top counts credits and never overflows it. A partition answers beats in order,

@@ -403,7 +403,7 @@ the spine's width) of the north edge. A lockup latch
 partition boundary. No chain ends on a synchronizer's first stage.
 
 The top's ``clk`` tree follows the partitions' own insertion delay, so at the
-top's registers ``clk`` arrives about 2.7 ns after ``ring_clk`` in shift, where
+top's registers ``clk`` arrives about 1.2 ns after ``ring_clk`` in shift, where
 both come from one source. A lockup latch is therefore needed wherever a chain
 passes between the two clocks, in either direction. Each lockup latch is open
 while the clock of the flip-flop before it is low, so its output changes half a
@@ -414,8 +414,8 @@ The chains are stitched by location during placement
 partition the scan flip-flops are split by height into six bands of equal
 count, one a segment. Each band is walked west along its lower half and back
 east along its upper half, so that both of its ends lie near the port edge, and
-a lockup latch is its last element before ``scan_out``. The segments hold 772
-or 773 flip-flops.
+a lockup latch is its last element before ``scan_out``. The segments hold 774
+or 775 flip-flops.
 
 At the top the clk flip-flops are cut by x into 24 strips, the 12 western
 strips for the chains of ``u_part_sw`` and ``u_part_nw`` and the rest for the
@@ -425,7 +425,7 @@ length. A chain starts on the eight northernmost flip-flops of its strip
 flip-flops, runs south through its strip down to the height of its partition
 pins, passes a lockup latch into the partition segment, and returns north
 through the rest of the strip. The last flip-flop drives ``scan_out`` through a
-buffer. Every full chain holds 973 or 974 flip-flops, and the top has 72 lockup
+buffer. Every full chain holds 951 or 952 flip-flops, and the top has 72 lockup
 latches.
 
 The stitching scripts write the chain order, which is kept in
@@ -600,12 +600,14 @@ Partition
 ~~~~~~~~~
 
 The partition is drawn in its own frame with its ports on the east edge. The
-outline follows from synthesis: the cells grow by about 17% from synthesis to
-placement (scan flip-flops, port buffers, repair), so 488,398 um2 become about
-571,000 um2, and with the four macros' 600,410 um2 at 66% the core needs about
-1.78 mm2, and the placed and final layouts must stay within 2 points of 66%. It is drawn near square as 1332.00 x 1334.34 um, inset 3.84 um (x) and
-3.78 um (y) in a 1339.68 x 1341.90 um block. The width must hold the column of C
-and D (2 x 191.34 + 40 = 422.7 um) and A or B (784.48 um) beside it.
+outline follows from the layout's cell area: 513,000 um2 placed and 551,000 um2
+final (scan flip-flops, the clock, reset and scan-enable trees, repair), with
+the four macros' 600,410 um2, must stay within 2 points of 66% at placement and
+in the final layout. The core is 1334.88 x 1288.98 um (1.72 mm2), 64.7% placed
+and 66.9% final, inset 3.84 um (x) and 3.78 um (y) in a 1342.56 x 1296.54 um
+block. It is 3.6% wider than tall, which brings the die to 1.15:1 (section
+Top). The width must hold the column of C and D (2 x 191.34 + 40 = 422.7 um)
+and A or B (784.48 um) beside it.
 
 .. list-table::
    :header-rows: 1
@@ -647,10 +649,11 @@ Top
 ~~~
 
 The die holds the four partitions around the spine: 2 x 9.6 um edge channels,
-two partitions of 1339.68 um and a 360 um spine give a width of 3058.56 um, and
-2 x 18.9 um supply channels, two partitions of 1341.90 um and an 18.9 um channel
-between them give a height of 2740.50 um, a ratio of 1.12. The spine is sized
-for the top's 0.58 mm2 of placed cells at about 56% of its rows. ``u_part_sw``
+two partitions of 1342.56 um and a 345.6 um spine give a width of 3049.92 um, and
+2 x 18.9 um supply channels, two partitions of 1296.54 um and an 18.9 um channel
+between them give a height of 2649.78 um, a ratio of 1.15. The spine is sized
+for the top's 0.52 mm2 of final cells at about 56% of its rows (0.50 mm2 at
+placement, 58% final). ``u_part_sw``
 and ``u_part_nw`` are placed R0 and ``u_part_se`` and ``u_part_ne`` MY, so every
 partition's ports face the spine.
 
@@ -753,10 +756,10 @@ transition on each net are recorded against release 1.1.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``d55e7a7``. From there on an RTL change needs a
-reason from a report, a review finding or a failing test, named in its commit.
-The outlines that the 66% utilization of the partition gives, and that every
-layout since has used, are:
+The RTL is frozen at commit ``b47b88e``, the last change of the size recovery.
+It was first frozen at ``d55e7a7`` for releases 1.0 and 1.1. From there on an
+RTL change needs a reason from a report, a review finding or a failing test,
+named in its commit. The outlines are:
 
 .. list-table::
    :header-rows: 1
@@ -767,16 +770,17 @@ layout since has used, are:
      - Core (um2)
      - Final utilization
    * - ``cmap_part``
-     - 1339.68 x 1341.90
-     - 1,797,717
-     - 1,777,341
-     - 67.3% (cells and macros, fill aside)
+     - 1342.56 x 1296.54
+     - 1,740,683
+     - 1,720,643
+     - 66.9% (cells and macros, fill aside)
    * - ``cmap_top``
-     - 3058.56 x 2740.50
-     - 8,381,984
-     - 8,214,478
-     - 94.8% with the partitions
+     - 3049.92 x 2649.78
+     - 8,081,730
+     - 7,916,180
+     - 94.4% with the partitions (517,677 um2 of the top's cells)
 
-The partition's final figure is that of ``make part-final-check`` on the routed
-layout, which grew by 1.1 points from placement with the clock tree, hold
-buffers and antenna diodes.
+Release 1.1 had a 1339.68 x 1341.90 um partition (1,797,717 um2) and a
+3058.56 x 2740.50 um die (8,381,984 um2). The partition's final figure is that
+of ``make part-final-check`` on the routed layout, which grew by 2.2 points
+from placement with the clock tree, hold buffers and antenna diodes.

@@ -329,3 +329,23 @@ paths, the diagnosis and the fix.
      - -
      - 490,463 and 482,687 (kept hierarchy)
      - ``area_breakdown.rst``
+   * - reset-trees-part
+     - partition
+     - detailed routing
+     - +0.714
+     - 0
+     - +0.080 (fast)
+     - -
+     - 0
+     - 605,023
+     - ``reset_trees.rst``
+   * - reset-trees-top
+     - top
+     - detailed routing
+     - +0.510
+     - 0
+     - +0.082 (fast)
+     - -
+     - 0
+     - 618,500
+     - ``reset_trees.rst``

@@ -257,6 +257,68 @@ entry on a pop, are the next largest group: 4,346 cells in each partition
 output buffer and the router's beat FIFO). The reciprocal and sine tables are
 317 and 474 cells.
 
+After the size recovery
+-----------------------
+
+The same targets were run on the RTL and layouts of commit ``b275a00``, after
+the changes of the specification's section Size recovery, the clock and reset
+trees and the new outlines. The hierarchical synthesis gives 24,122 cells for
+the partition (23,180 flat) and 20,143 for the top's own logic (19,469 flat).
+
+=====================  =======  ======  =================================================
+Unit                    Before   After  Change
+=====================  =======  ======  =================================================
+in-flight cell buffer   14,393   8,035  one adder set a lane, 48 clock gates
+input FIFO               2,585   1,168  written in place, one gate a slot
+write queue              1,761     748  written in place, one gate a slot
+update                   7,536   7,556  unchanged
+four response FIFOs      9,949   3,593  written in place, 13 deep
+output buffer              849     353  written in place, 13 deep
+router's beat FIFO       2,292     867  written in place, 13 deep
+interpolator, own        7,689   5,278  one multiplier a step
+=====================  =======  ======  =================================================
+
+What the layout adds at the final stage (``build/area/cmap_*_layout.txt``):
+
+===================================  =========  =========  =====  =====
+Kind                                 Partition  Partition    Top    Top
+                                           1.1      after    1.1  after
+===================================  =========  =========  =====  =====
+timing repair                            4,723      1,935  5,002  1,125
+fanout, slew and capacitance repair      1,043      1,850    254  1,391
+reset and scan-enable trees                  0        991      0  1,261
+clock tree                                 802      1,296  1,133  1,234
+tie cells                                  884        878    177    177
+antenna diodes                              30         21    845    856
+port, scan-out and hold buffers            334        328    168    109
+lockup latches                               6          6     72     72
+added                                    7,822      7,305  7,651  6,468
+net over synthesis                       4,929      5,397  5,000  5,417
+===================================  =========  =========  =====  =====
+
+Timing repair fell to less than half, because placement keeps neither the
+placer's buffers nor those of synthesis and repair starts from measured slack.
+The planned trees take over what repair's fanout buffering did on the resets
+and ``scan_en``. The clock tree grew with the clock gates of the entries and
+FIFO slots.
+
+Placed standard cells, counted as for release 1.1 (``build/area/placed.txt``):
+
+==========================  ==============  ======  =======
+Layout                      Cells a copy    Copies   Placed
+==========================  ==============  ======  =======
+``cmap_part`` final              28,573          4  114,292
+``cmap_top`` final               24,979          1   24,979
+total                                                139,271
+==========================  ==============  ======  =======
+
+The block is 13,271 cells over the plan's 126,000, against 59,148 before. The
+top's own logic is 5,021 under its 30,000. Each partition is 4,573 over its
+24,000: the update (7,556 cells, unchanged) and the in-flight buffer (8,035)
+are the largest units, and the layout adds 5,397. The update's two
+reciprocal multipliers take one cell a cycle, as the eviction rate needs, and
+were not shared.
+
 Checks of the script
 --------------------
 

@@ -57,6 +57,7 @@ INSERTED = [
     ("timing repair", re.compile(r"(rebuffer|clone|remap)\d+$")),
     ("hold buffers", re.compile(r"hold\d+$")),
     ("scan-out buffers", re.compile(r"scan_out_buffer_")),
+    ("reset and scan-enable trees", re.compile(r"(reset|core_reset|ring_reset|scan_enable)_(root|trunk|branch\d*|leaf|gate)_?\d*$")),
 ]
 SYNTHESIZED = ["synthesized, unchanged", "synthesized, resized", "scan flip-flop swap"]
 ADDITIONS = ["lockup latches", "tie cells", "antenna diodes"] + [name for name, _ in INSERTED]

@@ -1,3 +1,3 @@
 # applies to: scan/final/cmap_part.chains
-# expect: partition segment 0: declared 772 flip-flops, lists 771
-/^flop in_cell\[3\]\$_DFF_P_ /d
+# expect: partition segment 0: declared 774 flip-flops, lists 773
+/^flop g_read\[1\]\.read_word\[59\]\$_DFF_P_ /d

@@ -11,7 +11,7 @@ $(ROOT)/doc/images/cmap_top_routed.png: $(TOP_BUILD)/final.gds $(ROOT)/flow/pict
 
 # the spine where it crosses the channel between the partition rows
 $(ROOT)/doc/images/cmap_top_centre.png: $(TOP_BUILD)/final.gds $(ROOT)/flow/pictures/layout_picture.py
-	$(PICTURE_RUN) $< $@ --outline cmap_part --width 1400 --tile 15.12 --area 1180 1190 1880 1550
+	$(PICTURE_RUN) $< $@ --outline cmap_part --width 1400 --tile 15.12 --area 1175 1145 1875 1505
 
 $(ROOT)/doc/images/cmap_part_routed.png: $(PART_BUILD)/final.gds $(ROOT)/flow/pictures/layout_picture.py
 	$(PICTURE_RUN) $< $@ --width 1200 --tile 15.12

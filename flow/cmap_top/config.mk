@@ -61,6 +61,9 @@ export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/reset_trees.tcl
 export TIE_SEPARATION = 5
 export MAX_REPAIR_BUFFER_COUNT = 20000
 export SETUP_SLACK_MARGIN = 0.05
+# long scan links between ring_clk flip-flops came within 4 ps of the slew limit after
+# extraction, which placement estimates do not see
+export SLEW_MARGIN = 20
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 export SKIP_LAST_GASP = 1

@@ -26,10 +26,10 @@ report = "build/part-signoff/full/report.json"   # the partition's own whole run
 workload = "test=bist"         # the BIST run draws more than the river-bank workload (runs/peak_power.rst)
 
 # the six taps of each rail, at the centres of the TopMetal2 pins that flow/cmap_top/trunks.tcl places
-sources.VDD = [["TopMetal2", 641.64, 5.4], ["TopMetal2", 1533.08, 5.4], ["TopMetal2", 2341.32, 5.4],
-               ["TopMetal2", 641.64, 2735.1], ["TopMetal2", 1533.08, 2735.1], ["TopMetal2", 2341.32, 2735.1]]
-sources.VSS = [["TopMetal2", 679.44, 13.4], ["TopMetal2", 1520.48, 13.4], ["TopMetal2", 2379.12, 13.4],
-               ["TopMetal2", 679.44, 2727.1], ["TopMetal2", 1520.48, 2727.1], ["TopMetal2", 2379.12, 2727.1]]
+sources.VDD = [["TopMetal2", 718.68, 5.4], ["TopMetal2", 1516.16, 5.4], ["TopMetal2", 2331.24, 5.4],
+               ["TopMetal2", 718.68, 2644.38], ["TopMetal2", 1516.16, 2644.38], ["TopMetal2", 2331.24, 2644.38]]
+sources.VSS = [["TopMetal2", 680.88, 13.4], ["TopMetal2", 1528.76, 13.4], ["TopMetal2", 2369.04, 13.4],
+               ["TopMetal2", 680.88, 2636.38], ["TopMetal2", 1528.76, 2636.38], ["TopMetal2", 2369.04, 2636.38]]
 
 [[mode]]
 name = "func"

@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-Bokhtar-CMAP is delivered as one hard macro, ``cmap_top``, of 3058.56 x
-2740.50 um in IHP SG13G2. It contains four copies of the partition
+Bokhtar-CMAP is delivered as one hard macro, ``cmap_top``, of 3049.92 x
+2649.78 um in IHP SG13G2. It contains four copies of the partition
 ``cmap_part`` and its own logic in the spine between them. The figures below
-come from the final layout of release 1.0 (commit ``1b7147f``, the same layout
-as commit ``1bed86a``) and its whole sign-off run (top-signoff-4,
-``build/top-signoff/full``), unless another source is named.
+come from the final layout of release 1.2 (commit ``ea535c2``) and its whole
+sign-off run (top-signoff-6, ``build/top-signoff/full``), unless another source
+is named.
 
 .. image:: images/cmap_top_routed.png
    :width: 600
@@ -33,8 +33,8 @@ pin. The sign-off drop check takes these pins as ideal supplies
 up to the pins adds to the block's own.
 
 The currents below are those of the sign-off drop check at the peak power,
-which is that of the BIST run (``runs/peak_power.rst``): 292.0 mW at the
-typical corner (1.20 V, 25 C), or 243.4 mA per rail. They were summed by
+which is that of the BIST run (``runs/peak_power.rst``): 199.7 mW at the
+typical corner (1.20 V, 25 C), or 166.4 mA per rail. They were summed by
 ``scripts/tap_current.py signoff/cmap_top.toml build/cmap_top/final.def
 build/top-signoff/full/ir`` from the check's current files.
 
@@ -45,33 +45,37 @@ build/top-signoff/full/ir`` from the check's current files.
      - VDD (mA)
      - Tap (x, y in um)
      - VSS (mA)
-   * - 641.64, 2735.10
-     - 45.77
-     - 679.44, 2727.10
-     - 45.91
-   * - 1533.08, 2735.10
-     - 23.05
-     - 1520.48, 2727.10
-     - 21.92
-   * - 2341.32, 2735.10
-     - 45.84
-     - 2379.12, 2727.10
-     - 46.02
-   * - 641.64, 5.40
-     - 52.57
-     - 679.44, 13.40
-     - 53.32
-   * - 1533.08, 5.40
-     - 23.49
-     - 1520.48, 13.40
-     - 22.77
-   * - 2341.32, 5.40
-     - 52.65
-     - 2379.12, 13.40
-     - 53.44
+   * - 718.68, 2644.38
+     - 14.05
+     - 680.88, 2636.38
+     - 32.41
+   * - 1516.16, 2644.38
+     - 13.78
+     - 1528.76, 2636.38
+     - 12.98
+   * - 2331.24, 2644.38
+     - 14.16
+     - 2369.04, 2636.38
+     - 32.33
+   * - 718.68, 5.40
+     - 36.45
+     - 680.88, 13.40
+     - 37.43
+   * - 1516.16, 5.40
+     - 14.60
+     - 1528.76, 13.40
+     - 13.94
+   * - 2331.24, 5.40
+     - 36.73
+     - 2369.04, 13.40
+     - 37.33
 
-The worst static drop is 0.681% (8.18 mV) on VDD and 0.672% (8.06 mV) on
-VSS, both in ``u_part_ne``, against the top's limit of 1.3%. The
+The VDD taps sum to 129.8 mA against the 166.4 mA of the VSS taps, and the
+north VDD taps carry less than half of the north VSS taps. The difference was
+not traced, so the VDD column must not be taken as the rail's full current.
+
+The worst static drop is 0.473% (5.67 mV) on VDD in ``u_part_ne`` and 0.468%
+(5.62 mV) on VSS in ``u_part_nw``, against the top's limit of 1.3%. The
 specification's 2% at 1.25 times the peak is 1.6% at the peak, shared as 1.3%
 for the top and 0.3% for the partition (``signoff/cmap_top.limits.toml``).
 Note that the top's own logic draws about 5 mW more in the river-bank workload
@@ -101,6 +105,12 @@ clock has a setup uncertainty of 0.25 ns and a hold uncertainty of 50 ps
    * - ``tck``
      - 50 ns
      - the test access port
+
+At the slow corner ``clk`` reaches the top's registers 2.52 to 2.68 ns after
+the pin and the partitions' registers about 30 ps later on average, up to
+2.68 ns (flat timing of release 1.2, ``make flat-timing``). The chip's clock
+tree can take the pin as one sink with that insertion, which the timing views
+give.
 
 Resets
 ------
@@ -451,8 +461,8 @@ resets the flip-flops at once.
 A shift cycle is one period of the 25 MHz shift clock with ``scan_en`` high.
 ``scan_in`` is changed on the falling edge of ``clk`` and ``scan_out`` is
 strobed in the last quarter of the period, before the next rising edge. All
-24 chains are shifted together. They hold 973 or 974 flip-flops, so a full
-load or unload takes 974 shift cycles. The first bit shifted in reaches the
+24 chains are shifted together. They hold 951 or 952 flip-flops, so a full
+load or unload takes 952 shift cycles. The first bit shifted in reaches the
 last flip-flop of its chain after as many cycles as the chain has flip-flops.
 Lockup latches add no cycle. Every clock gate is forced on by ``scan_en``.
 

@@ -719,7 +719,8 @@ need an insertion of about 1.4 ns and gain nothing from less. Release 1.1 gave
        below it, at most 600 um apart, down to leaf clusters of at most eight
        sinks within 100 um. The clock gates are sinks of the upper levels, and
        the tree below each gate is built like the rest.
-     - 1.4 ns aim, 1.6 ns limit, at the registers
+     - 1.4 ns aim at the registers; release 1.2 has a mean of 1.68 ns by
+       sign-off's extraction
    * - ``cmap_top``
      - ``clk`` pin at the north edge of the spine
      - a trunk of ``sg13g2_buf_16`` stages at most 800 um apart down the spine,
@@ -727,7 +728,9 @@ need an insertion of about 1.4 ns and gain nothing from less. Release 1.1 gave
        pins are reached, and the top's registers through levels of
        ``sg13g2_buf_8`` and leaf clusters of at most eight within 100 um
      - 1.0 ns to the partitions' pins. The top's registers arrive no later than
-       the partitions' registers and at most 0.3 ns earlier
+       the partitions' registers and at most 0.3 ns earlier. Release 1.2 has
+       2.52 to 2.68 ns at the top's registers and up to 2.68 ns at the
+       partitions' (flat timing)
 
 The kit allows a fanout of eight, which binds every level. The top's tree is
 balanced against the partitions' insertion from their timing views, so the

@@ -349,3 +349,43 @@ paths, the diagnosis and the fix.
      - 0
      - 618,500
      - ``reset_trees.rst``
+   * - part-signoff-6
+     - partition
+     - whole sign-off, SIGNOFF PASS, release 1.2
+     - +0.655
+     - 0
+     - +0.084 (fast)
+     - -
+     - 0
+     - 550,738
+     - ``release_1.2.rst``
+   * - part-release-3
+     - partition
+     - ``signoff run --release``, SIGNOFF PASS, release 1.2
+     - +0.655
+     - 0
+     - +0.084 (fast)
+     - -
+     - 0
+     - 550,738
+     - ``release_1.2.rst``
+   * - top-signoff-6
+     - top
+     - whole sign-off, SIGNOFF PASS, release 1.2
+     - +0.372
+     - 0
+     - +0.044 (fast)
+     - -
+     - 0
+     - 519,944
+     - ``release_1.2.rst``
+   * - top-release-3
+     - top
+     - ``signoff run --release``, SIGNOFF PASS, release 1.2
+     - +0.372
+     - 0
+     - +0.044 (fast)
+     - -
+     - 0
+     - 519,944
+     - ``release_1.2.rst``

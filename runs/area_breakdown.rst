@@ -308,12 +308,14 @@ Placed standard cells, counted as for release 1.1 (``build/area/placed.txt``):
 Layout                      Cells a copy    Copies   Placed
 ==========================  ==============  ======  =======
 ``cmap_part`` final              28,573          4  114,292
-``cmap_top`` final               24,979          1   24,979
-total                                                139,271
+``cmap_top`` final               25,193          1   25,193
+total                                                139,485
 ==========================  ==============  ======  =======
 
-The block is 13,271 cells over the plan's 126,000, against 59,148 before. The
-top's own logic is 5,021 under its 30,000. Each partition is 4,573 over its
+The top's count is that of release 1.2 (commit ``ea535c2``), whose top repair
+keeps a slew margin and places 214 more cells than ``b275a00``. The block is
+13,485 cells over the plan's 126,000, against 59,148 before. The top's own
+logic is 4,807 under its 30,000. Each partition is 4,573 over its
 24,000: the update (7,556 cells, unchanged) and the in-flight buffer (8,035)
 are the largest units, and the layout adds 5,397. The update's two
 reciprocal multipliers take one cell a cycle, as the eviction rate needs, and

@@ -16,6 +16,9 @@ all: part-place top-place
 -include flow/pictures.mk
 -include flow/shift_hold.mk
 -include flow/area.mk
+-include flow/antenna.mk
+-include flow/eco1_source.mk
+-include flow/eco1.mk
 
 .PHONY: test model
 test:

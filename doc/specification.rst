@@ -88,7 +88,8 @@ means,
 and the threshold ``T`` in the same way from the four ``t``. An out-of-range bin
 has ``M = 0`` and ``T = DEFAULT_THRESHOLD``. With the bin's video ``v``, the
 output is ``((256 v - M) >> 8)`` where ``256 v > M`` and 0 otherwise, and the
-detection flag is ``256 v > T``.
+detection flag is ``256 v > T``. From release 1.3 on the output is rounded to
+nearest (section ECO 1).
 
 Map update
 ~~~~~~~~~~
@@ -787,3 +788,130 @@ Release 1.1 had a 1339.68 x 1341.90 um partition (1,797,717 um2) and a
 3058.56 x 2740.50 um die (8,381,984 um2). The partition's final figure is that
 of ``make part-final-check`` on the routed layout, which grew by 2.2 points
 from placement with the clock tree, hold buffers and antenna diodes.
+
+ECO 1: rounded output video
+---------------------------
+
+The display and tracking block takes ``vout_data`` as an unbiased estimate of
+the video above clutter. The shift of the base design rounds toward minus
+infinity, so every output in range reads half an LSB low. ECO 1 rounds to
+nearest:
+
+``vout_data = (256 v - M + 128) >> 8`` where ``256 v > M``, and 0 otherwise.
+
+The sum needs no saturation. With ``v`` at most 255 and ``M`` at least 0 it is
+at most ``256 * 255 + 128 = 65408``, below ``2^16``, so the 16-bit ``residue``
+of ``cmap_interp`` holds it, and the result is at most 255. Where ``256 v > M``
+the sum is at least 129, so the result is never negative. An out-of-range bin
+has ``M = 0``, and ``(256 v + 128) >> 8 = v``, so it keeps ``vout_data = v``.
+``vout_detect``, the map update, latency, throughput and the ports' timing are
+unchanged, and no register is added.
+
+In terms of the two bytes of ``M = 256 Mh + Ml``, the base output is
+``v - Mh - 1`` when ``Ml`` is not 0 and the rounded one is ``v - Mh - 1`` only
+when ``Ml`` is over 128. The two differ by one exactly where ``Ml`` lies in 1 to
+128.
+
+The change is made as an ECO on release 1.2's routed top. The base RTL,
+constraints and flow stay as they are, so ``make`` rebuilds release 1.2's
+databases. ``eco/`` holds the patch of ``cmap_interp``, the model and the
+bench cases, which make applies to a copy in ``build/eco1/source``. The
+partitions are not touched.
+
+Cone
+~~~~
+
+``result_data`` feeds only the output buffer, so the registers whose next state
+changes are the eight video bits of each of its 13 slots
+(``u_interp.u_output_buffer.g_slot[*].value[0..7]``), 104 in all. The stage
+finds them by name in the routed top and walks up from each D pin through the
+repair buffers to the net behind the last logic gate. Each of the eight such
+root nets feeds the 13 slots of its bit and nothing else, and the stage stops
+if that no longer holds. The old cone is the logic from those root nets back to
+registers. The query on release 1.2's routed top (``make eco1-plan``) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+   * - root nets, each driven by an ``a221oi``, ``nor2``, ``nor3`` or ``a21oi`` gate
+     - 8
+   * - cells in the old cone
+     - 68
+   * - of those, serving only the changed registers, removed
+     - 63
+   * - of those, shared with the detection compare and kept
+     - 5 (two repair inverters, a buffer and two inverters)
+   * - registers the cone starts from
+     - ``mean_result[15:0]``, ``y_video[7:0]``, ``y_in_range``
+
+Logic added
+~~~~~~~~~~~
+
+No tool computes a functional patch. The patched RTL is synthesized with the
+base top's script and settings, and the fan-in cone of the same 104 D pins is
+taken from that netlist (``scripts/eco_cone.py``): 70 cells, of which 22 are
+``nand2`` and the rest small gates, two buffers from synthesis and no register.
+The base netlist's cone was restructured by synthesis, so no old gate can be
+kept in the new cone. The stage builds the 70 cells in the routed top, joins
+their inputs to the same registers' output nets, hands each root net to its new
+driver, and removes the old gates that then drive nothing. The 5 shared cells
+keep their other loads.
+
+Placement
+~~~~~~~~~
+
+Each new cell is put at the mean position of the pins it joins, repeated until
+the cells inside the cone settle, and then legalized into free sites while
+every existing cell is held in place. Fill is taken out only in the window that
+the old and new cells span, and every fill cell that no new cell overlaps goes
+back under its own name and place. The gaps left around the new cells get new
+fill cells (``eco1_fill_*``).
+
+Timing of the changed paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slack into the 104 D pins on the routed top before the ECO, with parasitics
+extracted by the layout tool and the flow's SDC (``make eco1-plan``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slow corner (ns)
+     - Fast corner (ns)
+   * - setup
+     - +2.850
+     - +5.778
+   * - hold
+     - +0.787
+     - +0.264
+
+The new cone has the depth of the old one and its cells are unsized, so setup
+slack of about +1.4 ns at the slow corner is expected, which leaves room for the
+longer wires of a cone placed around existing cells. Timing repair is part of
+the stage and would size only the new cells. None is planned.
+
+Bounds
+~~~~~~
+
+The ECO's sign-off configuration holds its figures as goals. No cell of the
+routed top may move (``cells_moved`` 0). ``cells_added`` is at most 80, the 70
+new gates and room for 10 repair cells, and ``cells_removed`` at most 63, the
+old gates. Sign-off counts neither in fill. ``nets_rerouted`` is at most 280.
+It counts the 99 nets whose pins change (62 new ones, the 8 root nets, 25
+register outputs and 4 nets that lose loads), the 55 nets that go with the old
+gates, and the neighbours that the detailed router moves aside to make way,
+about 110 in a trial of the stage.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries no spare cells, so this change could not have been made in
+metal alone. Even the smallest form of it, a new borrow term for the upper byte
+(``Ml[7]`` and any of ``Ml[6:0]``), needs new gates. A later metal-only ECO
+would need spare gates placed with the design: a few of each small kind
+(``nand2``, ``nor2``, ``inv``, ``a21oi``, ``mux2``, ``buf``) and some scan
+flip-flops, spread near the interpolator, router and control, with inputs tied
+and marked dont_touch (flip-flops left free for the clock tree builder).

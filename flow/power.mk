@@ -16,10 +16,15 @@ POWER_SIM_INPUTS = $(FLAT_INPUTS)/sources.txt $(addprefix $(ROOT)/,tb/cmap_tb_pk
 
 POWER_SPANS := $(POWER_RUNS) $(POWER_RUNS:%=%_busy)
 
+# an ECO's netlist runs the cases of its own patched copy
+POWER_PLUSARGS ?=
+POWER_DESIGN ?= design.json
+POWER_TOP_CONFIG ?= signoff/cmap_top.toml
+
 # whole run: the bench's verdict, the activity and the times of the busy part
 $(POWER_RUNS:%=$(POWER_BUILD)/sim/%.saif): $(POWER_BUILD)/sim/%.saif: $(POWER_SIM_INPUTS)
 	@mkdir -p $(@D)
-	cd $(ROOT) && $(POWER_SIM) $(POWER_SIM_FILES) +test=$* $(call POWER_ACTIVITY,$@.new) \
+	cd $(ROOT) && $(POWER_SIM) $(POWER_SIM_FILES) +test=$* $(POWER_PLUSARGS) $(call POWER_ACTIVITY,$@.new) \
 		> $(@:.saif=.log) 2>&1 || { tail -20 $(@:.saif=.log); exit 1; }
 	grep -q "^BENCH PASS" $(@:.saif=.log) || { tail -20 $(@:.saif=.log); exit 1; }
 	mv $@.new $@
@@ -27,7 +32,7 @@ $(POWER_RUNS:%=$(POWER_BUILD)/sim/%.saif): $(POWER_BUILD)/sim/%.saif: $(POWER_SI
 # busy part alone: the workload's sweeps from the first header to the last, or the first March C-
 $(POWER_RUNS:%=$(POWER_BUILD)/sim/%_busy.saif): $(POWER_BUILD)/sim/%_busy.saif: $(POWER_BUILD)/sim/%.saif
 	rm -f $(@:.saif=.status); window=$$(python3 $(ROOT)/scripts/peak_power.py window $* $(POWER_BUILD)/sim/$*.log) && \
-	cd $(ROOT) && $(POWER_SIM) $(POWER_SIM_FILES) +test=$* $(call POWER_ACTIVITY,$@.new) \
+	cd $(ROOT) && $(POWER_SIM) $(POWER_SIM_FILES) +test=$* $(POWER_PLUSARGS) $(call POWER_ACTIVITY,$@.new) \
 		$(call POWER_WINDOW,$${window% *},$${window#* },$(@:.saif=.status)) > $(@:.saif=.log) 2>&1; \
 	$(call POWER_WINDOW_ENDED,$(@:.saif=.status)) || { tail -20 $(@:.saif=.log); exit 1; }
 	mv $@.new $@
@@ -54,6 +59,6 @@ $(POWER_SPANS:%=$(POWER_BUILD)/session/%.done): $(POWER_BUILD)/session/%.done: $
 peak-power: $(POWER_SPANS:%=$(POWER_BUILD)/session/%.done)
 	set -o pipefail; cd $(ROOT) && python3 scripts/peak_power.py table --sessions $(POWER_BUILD)/session \
 		--sims $(POWER_BUILD)/sim --runs $(POWER_RUNS) --part-report $(FLAT_INPUTS)/part/report.json \
-		--design design.json --part-design designs/cmap_part.json \
-		--top-config signoff/cmap_top.toml --part-config signoff/cmap_part.toml \
+		--design $(POWER_DESIGN) --part-design designs/cmap_part.json \
+		--top-config $(POWER_TOP_CONFIG) --part-config signoff/cmap_part.toml \
 		--pending signoff/pending | tee $(POWER_BUILD)/peak_power.txt

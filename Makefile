@@ -27,13 +27,16 @@ test:
 model:
 	model/murphi/run.sh
 
-# every level to GDS and its whole sign-off run, partition first, with the figures recorded in
-# runs/signoff.csv; outside CI
+# every level to GDS and its whole sign-off run, partition first, then ECO 1 on the routed top,
+# with the figures recorded in runs/signoff.csv; outside CI. The top's and the ECO's whole runs
+# go side by side.
 .PHONY: signoff
 signoff:
 	$(MAKE) part-final part-equiv part-signoff views-part SIGNOFF_FLAGS=--record
-	$(MAKE) top-final top-signoff views-top SIGNOFF_FLAGS=--record
-	$(MAKE) views-check flat-timing peak-power shift-hold shift-hold-case
+	$(MAKE) top-final top-equiv eco1-source eco1-case-fails eco1-final
+	$(MAKE) -j 2 top-signoff eco1-signoff SIGNOFF_FLAGS=--record
+	$(MAKE) views-top views-check flat-timing peak-power shift-hold shift-hold-case
+	$(MAKE) eco1-checks
 
 # the project's checks on the final layouts and chains, and their bad-input cases
 FINAL_CHECK_ENV = KIT_DIR=$(KIT_DIR) KIT_SRAM=$(KIT_SRAM) KIT_SLOW_LIBS="$(KIT_SLOW_LIBS)" CHECKS_WORK=$(BUILD)/final_checks \

@@ -51,6 +51,8 @@ $(ECO1_TOP)/5_route.odb: $(ECO1_TOP)/plan.txt $(ROOT)/flow/eco1/eco.tcl
 	$(ECO1_ENV) CMAP_DB=$(TOP_BUILD)/final.odb $(PNR_RUN) flow/eco1/eco.tcl > $(ECO1_TOP)/eco.log 2>&1 \
 		|| { tail -30 $(ECO1_TOP)/eco.log; exit 1; }
 	grep "^ECO" $(ECO1_TOP)/eco.log
+	test -f $(ECO1_TOP)/route_drc.rpt && ! test -s $(ECO1_TOP)/route_drc.rpt \
+		|| { echo "FAIL the router left violations, see $(ECO1_TOP)/route_drc.rpt"; exit 1; }
 
 $(ECO1_TOP)/6_1_fill.odb: $(ECO1_TOP)/5_route.odb $(ROOT)/flow/eco1/finish.tcl
 	$(ECO1_ENV) CMAP_DB=$< FILL_CELLS="$(TOP_FILL_CELLS)" CMAP_REPORT=$(ECO1_TOP)/after.txt \

@@ -46,6 +46,15 @@ step top-layout make top-place top-chains top-check top-early top-route top-rout
 # shift, BIST and four-state runs of the final netlists of both levels
 step netlist-sim make top-final netlist-chains-test netlist-sim
 
+# ECO 1: the patched copy with its new case, which must fail on the base RTL, the copy's design
+# and bench checks, then the stage on the routed top with the router's violation count, the proof
+# against the patched synthesis and the frozen check.
+# The ECO's mutants and faults run in make signoff only, to keep CI near 30 minutes.
+step eco1-function bash -c "make eco1-source eco1-case-fails && signoff run signoff/cmap_top_eco1.toml \
+    --only lock,design,bench,coverage -j $jobs --out build/signoff/ci-eco1-function"
+step eco1-layout bash -c "make eco1-final && signoff run signoff/cmap_top_eco1.toml \
+    --only equiv,frozen -j $jobs --out build/signoff/ci-eco1-layout"
+
 # final layouts against the floorplan and scan targets, and the checks on bad inputs
 step final-checks make part-final-check top-final-check chains-check final-checks-cases
 

@@ -13,13 +13,15 @@ write_db $out/6_1_fill.odb
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set pins [get_pins -of_objects [get_cells [lsort -unique [lmap line [lsearch -all -inline -index 0 $lines sink] {lindex $line 1}]]] -filter "name == D"]
 set report [open $::env(CMAP_REPORT) w]
+set missed 0
 foreach corner {slow fast} {
   foreach {delay check} {max setup min hold} {
     set path [find_timing_paths -to $pins -path_delay $delay -corner $corner -group_path_count 1]
-    puts $report [format "%s %s slack %.3f" $check $corner [get_property $path slack]]
-  }
-  foreach {delay check} {max setup min hold} {
-    puts $report [format "design %s %s wns %.3f" $check $corner [sta::worst_slack_scene [sta::find_scene $corner] $delay]]
+    set slack [get_property $path slack]
+    puts $report [format "%s %s slack %.3f" $check $corner $slack]
+    if {$slack < 0} {
+      set missed 1
+    }
   }
 }
 set count 0
@@ -34,4 +36,8 @@ close $report
 foreach corner {slow fast} {
   report_checks -to $pins -path_delay max -corner $corner -format full_clock_expanded -fields {fanout cap slew} -digits 3
   report_checks -to $pins -path_delay min -corner $corner -digits 3
+}
+
+if {$missed} {
+  error "ECO: a changed path misses timing, see $::env(CMAP_REPORT)"
 }

@@ -111,3 +111,10 @@ eco1-views: $(ECO1_TOP)/final.def
 		VIEWS_GDS_cmap_top=$(ECO1_TOP)/final.gds VIEWS_REPORT_cmap_top=$(ECO1_SIGNOFF)/full/report.json
 
 eco1-checks: eco1-netlist-sim eco1-test-files eco1-flat-timing eco1-peak-power eco1-shift-hold eco1-views
+
+# the routed ECO top, and a close-up of the cone: new cells solid red, old ones outlined in yellow
+.PHONY: eco1-pictures
+eco1-pictures: $(ECO1_TOP)/final.def
+	$(PICTURE_RUN) $(ECO1_TOP)/final.gds $(ROOT)/doc/images/cmap_top_eco1_routed.png --outline cmap_part --width 1200 --tile 30.24
+	$(PYTHON_EXE) $(ROOT)/flow/pictures/eco_closeup.py $(ECO1_TOP)/final.gds $(ECO1_TOP)/changes.txt \
+		$(ROOT)/doc/images/eco1_cone.png --width 800

@@ -26,11 +26,13 @@ proc join_net {iterm net} {
   touch $net
 }
 
-# edit: the root nets take the new cells' outputs
+# edit: the root nets take the new cells' outputs, and each new driver the old one's place
 set source_net [dict create]
+set anchor [dict create]
 dict for {name info} $roots {
   set net [dict get $info net]
   set driver [$net getFirstOutput]
+  dict set anchor [dict get $info source] [[$driver getInst] getLocation]
   $driver disconnect
   dict set source_net [dict get $info source] $net
   touch $net
@@ -103,13 +105,27 @@ foreach name $dead {
 puts "ECO edit: [llength $created] cells added, [dict size $removed] removed, [dict size $roots] root nets"
 write_db $out/2_edit.odb
 
-# place: each new cell near the pins it joins, then free sites there
+# Place: the old cone was placed by the flow, so the new one starts where it stood. Drivers of
+# the root nets take the old drivers' places, and the other cells settle between their pins.
+set xs {}
+set ys {}
+dict for {name info} $removed {
+  lappend xs [lindex $info 1]
+  lappend ys [lindex $info 2]
+}
+set centre [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+  [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
 set position [dict create]
 foreach inst $created {
-  dict set position [$inst getName] {}
+  if {[dict exists $anchor [$inst getName]]} {
+    dict set position [$inst getName] [dict get $anchor [$inst getName]]
+  } else {
+    dict set position [$inst getName] $centre
+  }
 }
 for {set pass 0} {$pass < 20} {incr pass} {
   foreach inst $created {
+    if {[dict exists $anchor [$inst getName]]} continue
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {

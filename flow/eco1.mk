@@ -110,7 +110,20 @@ eco1-views: $(ECO1_TOP)/final.def
 		VIEWS_DB_cmap_top=$(ECO1_TOP)/final.odb VIEWS_DEF_cmap_top=$(ECO1_RESULTS)/6_final.def \
 		VIEWS_GDS_cmap_top=$(ECO1_TOP)/final.gds VIEWS_REPORT_cmap_top=$(ECO1_SIGNOFF)/full/report.json
 
-eco1-checks: eco1-netlist-sim eco1-test-files eco1-flat-timing eco1-peak-power eco1-shift-hold eco1-views
+# current at each supply tap from the drop analysis, with both rails' totals held equal; measured
+# across the DEF's pins it misses the vias beside them and must fail
+.PHONY: eco1-tap-current eco1-tap-current-case
+eco1-tap-current:
+	cd $(ROOT) && python3 scripts/tap_current.py signoff/cmap_top_eco1.toml $(ECO1_TOP)/final.def $(ECO1_SIGNOFF)/full/ir \
+		| tee $(ECO1_BUILD)/tap_current.txt
+
+eco1-tap-current-case:
+	cd $(ROOT) && ! python3 scripts/tap_current.py signoff/cmap_top_eco1.toml $(ECO1_TOP)/final.def $(ECO1_SIGNOFF)/full/ir \
+		--boxes pins > $(ECO1_BUILD)/tap_current_pins.txt 2>&1
+	grep "rail totals differ" $(ECO1_BUILD)/tap_current_pins.txt
+
+eco1-checks: eco1-netlist-sim eco1-test-files eco1-flat-timing eco1-peak-power eco1-shift-hold eco1-views \
+	eco1-tap-current eco1-tap-current-case
 
 # the routed ECO top, and a close-up of the cone: new cells solid red, old ones outlined in yellow
 .PHONY: eco1-pictures

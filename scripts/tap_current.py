@@ -2,6 +2,7 @@
 import argparse
 import csv
 import os
+import re
 import sys
 import tomllib
 
@@ -20,11 +21,29 @@ def tap_currents(rows, layer, box):
     return inside, edges
 
 
+# The drop analysis feeds each tap over the box of the wire that it lies on, which can be
+# larger than the pin: TopMetal2 trunk ends are 10 um square where the pins are 10 x 6 um.
+def source_boxes(ir_dir, net):
+    path = os.path.join(ir_dir, f"{net}.tcl")
+    with open(path) as file:
+        text = file.read()
+    line = re.search(r"^set ::so::sources (.*)$", text, re.M)
+    if not line:
+        raise ValueError(f"{path}: no source boxes")
+    boxes = re.findall(r'\[list "(\w+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]', line.group(1))
+    if not boxes:
+        raise ValueError(f"{path}: source boxes not read")
+    return [(layer, [int(value) for value in values]) for layer, *values in boxes]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("config", help="sign-off configuration with power.sources")
     parser.add_argument("def_file", help="final DEF with the supply pins")
-    parser.add_argument("ir_dir", help="sign-off ir folder with NET.current.csv")
+    parser.add_argument("ir_dir", help="sign-off ir folder with NET.current.csv and NET.tcl")
+    parser.add_argument("--boxes", choices=["sources", "pins"], default="sources",
+                        help="measure across the drop analysis's source boxes or across the DEF's pins")
+    parser.add_argument("--balance-pct", type=float, default=1.0, help="largest difference of the rails' totals")
     args = parser.parse_args()
 
     try:
@@ -36,6 +55,7 @@ def main():
         return 1
 
     problems = []
+    totals = {}
     print("net  layer      x (um)     y (um)   current (mA)")
     for net, taps in sorted(sources.items()):
         path = os.path.join(args.ir_dir, f"{net}.current.csv")
@@ -45,13 +65,20 @@ def main():
         except OSError as error:
             problems.append(str(error))
             continue
-        boxes = [(layer, [value / units for value in box]) for pin in pins if pin["name"] == net
-                 for layer, box in pin["shapes"]]
+        if args.boxes == "pins":
+            boxes = [(layer, [value / units for value in box]) for pin in pins if pin["name"] == net
+                     for layer, box in pin["shapes"]]
+        else:
+            try:
+                boxes = [(layer, [value / units for value in box]) for layer, box in source_boxes(args.ir_dir, net)]
+            except (OSError, ValueError) as error:
+                problems.append(str(error))
+                continue
         total = 0.0
         for layer, x, y in taps:
             found = [box for pin_layer, box in boxes if pin_layer == layer and box[0] <= x <= box[2] and box[1] <= y <= box[3]]
             if len(found) != 1:
-                problems.append(f"{net} tap at ({x}, {y}) matches {len(found)} pins of the DEF")
+                problems.append(f"{net} tap at ({x}, {y}) matches {len(found)} {args.boxes}")
                 continue
             inside, edges = tap_currents(rows, layer, found[0])
             if not inside or not edges:
@@ -61,6 +88,14 @@ def main():
             total += current
             print(f"{net:4} {layer:9} {x:10.2f} {y:10.2f} {current:14.2f}")
         print(f"{net:4} total {total:.2f} mA")
+        totals[net] = total
+
+    # what a block draws from its supply must return through its ground
+    if len(totals) == 2 and not problems:
+        high = max(totals.values())
+        low = min(totals.values())
+        if high <= 0 or (high - low) / high * 100.0 > args.balance_pct:
+            problems.append(f"rail totals differ: {', '.join(f'{net} {value:.2f} mA' for net, value in sorted(totals.items()))}")
     if problems:
         for problem in problems:
             print(f"TAP CURRENT FAIL: {problem}", file=sys.stderr)

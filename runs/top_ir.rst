@@ -1,6 +1,73 @@
 Top IR drop in the channel between the partition rows
 =====================================================
 
+The sections below Supply currents record the runs of release 1.0, in which the
+channel rails were joined to the grid. The section Supply currents records the
+tap currents of release 1.2's top, rebuilt at ``49840c6`` with DEFs equal to
+release 1.2's, and of release 1.3.
+
+Supply currents
+---------------
+
+Release 1.2's closing note gave the top's VDD taps 129.8 mA in all against
+166.4 mA for the VSS taps, although every ampere drawn from VDD returns through
+VSS. The figures came from ``scripts/tap_current.py``, which summed, for each
+tap, the current of the drop check's grid edges that cross the tap's pin box in
+the DEF (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of the top's whole
+run).
+
+Sign-off does not feed the grid at the pin. Its drop script (``ir/VDD.tcl``)
+turns the pins into plain wires and feeds the net over a source box for each
+tap, which is the box of the TopMetal2 wire under the tap point: 10 x 10 um at
+the trunk ends and 5 x 5 um at the spine straps, against pins of 10 x 6 um and
+5 x 6 um. At the four corner taps the vias down from TopMetal2 lie in the 4 um
+of the trunk end outside the pin. At the two north corner VDD taps (x = 718.68
+and 2331.24 um) about 18 mA each entered the grid there and was not counted.
+The VSS pins of the same taps sit 8 um further in, over their vias, and lost
+nothing.
+
+.. list-table:: Top taps, release 1.2 rebuilt, BIST run at 199.7 mW (mA)
+   :header-rows: 1
+
+   * - Tap (x, y in um)
+     - VDD, pin box
+     - VDD, source box
+   * - 718.68, 5.40
+     - 36.45
+     - 36.45
+   * - 1516.16, 5.40
+     - 14.60
+     - 14.60
+   * - 2331.24, 5.40
+     - 36.73
+     - 36.73
+   * - 718.68, 2644.38
+     - 14.05
+     - 32.30
+   * - 1516.16, 2644.38
+     - 13.78
+     - 13.78
+   * - 2331.24, 2644.38
+     - 14.16
+     - 32.55
+   * - total
+     - 129.77
+     - 166.41
+
+Across the source boxes VDD sums to 166.41 mA and VSS to 166.42 mA, which is
+199.7 mW at 1.20 V. The drop analysis itself fed all of the current through
+those boxes, so the VDD drop of 0.47% covers every ampere and stands as
+reported. Nothing in the grid or the sign-off configuration was changed.
+
+``scripts/tap_current.py`` now reads the source boxes from the drop script in
+the run's ``ir`` folder, and fails when the two rails' totals differ by more
+than 1%. ``make eco1-tap-current`` runs it on release 1.3's top, and
+``make eco1-tap-current-case`` measures across the pins again, which must fail
+with ``rail totals differ``::
+
+    TAP CURRENT FAIL: rail totals differ: VDD 129.77 mA, VSS 166.42 mA
+
+
 The top's drop check failed on both rails in top-signoff-1
 (``runs/top_signoff.rst``)::
 

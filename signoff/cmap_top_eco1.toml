@@ -57,7 +57,7 @@ lib = { slow = "$part_views/cmap_part_slow.lib", typical = "$part_views/cmap_par
 report = "build/part-signoff/full/report.json"   # the partition's own whole run, whose drc and lvs passed on this GDS
 
 [power]
-workload = "test=bist"         # the BIST run draws more than the river-bank workload (runs/peak_power.rst)
+workload = "test=bist,cases=cases"   # the BIST run of the patched copy, which draws more than the river-bank workload (runs/peak_power.rst)
 
 # the six taps of each rail, at the centres of the TopMetal2 pins that flow/cmap_top/trunks.tcl places
 sources.VDD = [["TopMetal2", 718.68, 5.4], ["TopMetal2", 1516.16, 5.4], ["TopMetal2", 2331.24, 5.4],

@@ -3,10 +3,13 @@ Integration notes
 
 Bokhtar-CMAP is delivered as one hard macro, ``cmap_top``, of 3049.92 x
 2649.78 um in IHP SG13G2. It contains four copies of the partition
-``cmap_part`` and its own logic in the spine between them. The figures below
-come from the final layout of release 1.2 (commit ``ea535c2``) and its whole
-sign-off run (top-signoff-6, ``build/top-signoff/full``), unless another source
-is named.
+``cmap_part`` and its own logic in the spine between them. Release 1.3 is
+release 1.2 with ECO 1, which rounds ``vout_data`` to nearest
+(``interface.rst``). The ECO changed 133 cells of the top's own logic and
+nothing else: the partitions, pins, outline, clock tree and every other cell's
+place are release 1.2's. The figures below come from release 1.2's final
+layout (commit ``ea535c2``) and its whole sign-off run, unless another source
+is named. Those that ECO 1 could change were measured again on release 1.3.
 
 .. image:: images/cmap_top_routed.png
    :width: 600
@@ -251,7 +254,9 @@ Views
 
 ``make views`` builds the views of both levels into ``build/views`` from the final
 layouts and sign-off's outputs, and ``make views-part`` or ``make views-top`` builds
-one level. The views are built, never committed. ``make views-check`` reads each
+one level. These are the base layouts of release 1.2. Release 1.3's views are
+built by ``make eco1-views`` into ``build/eco1/views``: the ECO's top beside a
+copy of release 1.2's partition views, with the same files and names. The views are built, never committed. ``make views-check`` reads each
 mode's SDC back with the netlist and SPEF and compares the slack with sign-off's
 (``runs/handoff_views.rst``).
 
@@ -614,3 +619,15 @@ list are held at their idle level (``vin_valid`` 0, ``vout_ready`` 1,
      - TAP controller state during the cycle, for reading only
 
 TDO is compared in every cycle. Outside Shift-IR and Shift-DR it must read 0.
+
+ECOs and spare cells
+--------------------
+
+ECO 1 was made on the routed top by a script (``flow/eco1/``), with new cells
+placed in free sites and only the changed nets routed again. The block carries
+no spare cells, so it cannot take a change in metal alone. A later change of
+logic needs new cells and therefore new base layers, as ECO 1 did. A spare-cell
+plan for such changes would place a few of each small gate (``nand2``,
+``nor2``, ``inv``, ``a21oi``, ``mux2``, ``buf``) and some scan flip-flops near
+the interpolator, router and control in the spine, inputs tied and marked
+dont_touch, after global placement and before the clock tree.

@@ -66,7 +66,8 @@ Top ports
      - out
      - 8 x ``LANES``
      - ``clk``
-     - clutter-suppressed video, lane ``i`` in bits ``8i+7:8i``
+     - clutter-suppressed video, lane ``i`` in bits ``8i+7:8i``, rounded to
+       nearest from release 1.3 on
    * - ``vout_detect``
      - out
      - ``LANES``

@@ -12,10 +12,12 @@ $(ANTENNA_BUILD)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
 	test $$(grep -c 'area(d) > 0.16 ? 0 :' $@.new) -ge 1 || { echo "antenna deck: the stricter rule did not apply"; exit 1; }
 	mv $@.new $@
 
-# $(1): name, $(2): merged top GDS
+# $(1): name, $(2): merged top GDS; the report lists every marker, and fails on one over 220
 define antenna-strict
 .PHONY: antenna-strict-$(1)
 antenna-strict-$(1): $(ANTENNA_BUILD)/$(1)/antenna.lyrdb
+	set -o pipefail; $(KLAYOUT_PYTHON) $(ROOT)/scripts/antenna_report.py $$< --def $(3) --lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
+		| tee $(ANTENNA_BUILD)/$(1)/report.txt
 
 $(ANTENNA_BUILD)/$(1)/antenna.lyrdb: $(2) $(ANTENNA_BUILD)/strict.drc
 	@mkdir -p $$(@D)
@@ -24,4 +26,15 @@ $(ANTENNA_BUILD)/$(1)/antenna.lyrdb: $(2) $(ANTENNA_BUILD)/strict.drc
 	mv $$@.new $$@
 endef
 
-$(eval $(call antenna-strict,base,$(TOP_BUILD)/final.gds))
+$(eval $(call antenna-strict,base,$(TOP_BUILD)/final.gds,$(TOP_BUILD)/final.def))
+$(eval $(call antenna-strict,eco1,$(BUILD)/eco1/top/final.gds,$(BUILD)/eco1/top/final.def))
+
+# a gate on a long wire with no diode, which the stricter deck and the report must flag
+.PHONY: antenna-case
+antenna-case: $(ANTENNA_BUILD)/strict.drc
+	mkdir -p $(ANTENNA_BUILD)/case
+	$(KLAYOUT_PYTHON) $(ROOT)/tests/cases/antenna/long_wire.py $(ANTENNA_BUILD)/case/long_wire.gds
+	$(KLAYOUT_RUN) -r $(ANTENNA_BUILD)/strict.drc -rd input=$(ANTENNA_BUILD)/case/long_wire.gds -rd topcell=antenna_case \
+		-rd threads=1 -rd report=$(ANTENNA_BUILD)/case/antenna.lyrdb > $(ANTENNA_BUILD)/case/antenna.log 2>&1
+	! $(KLAYOUT_PYTHON) $(ROOT)/scripts/antenna_report.py $(ANTENNA_BUILD)/case/antenna.lyrdb > $(ANTENNA_BUILD)/case/report.txt
+	grep "ratio 616.1" $(ANTENNA_BUILD)/case/report.txt

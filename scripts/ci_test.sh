@@ -56,7 +56,7 @@ step eco1-layout bash -c "make eco1-final && signoff run signoff/cmap_top_eco1.t
     --only equiv,frozen -j $jobs --out build/signoff/ci-eco1-layout"
 
 # final layouts against the floorplan and scan targets, and the checks on bad inputs
-step final-checks make part-final-check top-final-check chains-check final-checks-cases
+step final-checks make part-final-check top-final-check chains-check final-checks-cases antenna-case
 
 # chain definitions and TAP patterns against the final netlists, and the hand-off checks on bad inputs
 step test-files make test-files-check final-chains-check test-files-cases pin-table-cases views-cases

@@ -123,7 +123,7 @@ eco1-tap-current-case:
 	grep "rail totals differ" $(ECO1_BUILD)/tap_current_pins.txt
 
 eco1-checks: eco1-netlist-sim eco1-test-files eco1-flat-timing eco1-peak-power eco1-shift-hold eco1-views \
-	eco1-tap-current eco1-tap-current-case
+	eco1-tap-current eco1-tap-current-case eco1-trees
 
 # the routed ECO top, and a close-up of the cone: new cells solid red, old ones outlined in yellow
 .PHONY: eco1-pictures
@@ -131,3 +131,11 @@ eco1-pictures: $(ECO1_TOP)/final.def
 	$(PICTURE_RUN) $(ECO1_TOP)/final.gds $(ROOT)/doc/images/cmap_top_eco1_routed.png --outline cmap_part --width 1200 --tile 30.24
 	$(PYTHON_EXE) $(ROOT)/flow/pictures/eco_closeup.py $(ECO1_TOP)/final.gds $(ECO1_TOP)/changes.txt \
 		$(ROOT)/doc/images/eco1_cone.png --width 800
+
+# reset and scan-enable trees of the ECO's top, since the router moved two of their nets aside
+.PHONY: eco1-trees
+eco1-trees: $(ECO1_TOP)/final.def
+	$(TOP_STAGE_REPORT) CMAP_DB=$(ECO1_TOP)/final.odb CMAP_PARASITICS=extraction CMAP_TREES="$(TOP_TREES)" \
+		CMAP_REPORT=$(ECO1_BUILD)/trees.txt $(PNR_RUN) flow/tree_report.tcl > $(ECO1_BUILD)/trees.log 2>&1 \
+		|| { tail -20 $(ECO1_BUILD)/trees.log; exit 1; }
+	cat $(ECO1_BUILD)/trees.txt

@@ -1,6 +1,50 @@
 Final layout checks and the top's equivalence proof
 ===================================================
 
+The sections after Release 1.3 record the runs of release 1.1, on two sets of
+final DEFs named there.
+
+Release 1.3
+-----------
+
+``make part-final-check`` on release 1.2's partition, which release 1.3 keeps,
+and ``scripts/check_final.py`` on the ECO's top (``build/eco1/top/final.def``),
+both built at ``49840c6`` with the ECO stage as committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Partition
+     - Top (ECO 1)
+   * - standard cells, fill and decap aside
+     -
+     - 28,573
+     - 25,200 (25,193 in release 1.2)
+   * - utilization, cells and macros over the core
+     - 66% within 2 points
+     - 66.90%
+     - not held at the top
+   * - channel width, between partitions and at the die edge
+     - 20 um
+     - not held in a partition
+     - 18.90 um and 9.60 um
+   * - spine width
+     - reported
+     -
+     - 345.60 um
+   * - hold buffers, share of the cell area
+     - under 2%
+     - 123 cells, 1,667 um2, 0.30%
+     - 14 cells, 123 um2, 0.02%
+   * - faults
+     - 0
+     - 0
+     - 0
+
+The ECO added no hold buffer and changed neither the channels nor the spine.
+
 The project's checks of the final layouts were run on two sets of final DEFs,
 each copied out of ``build/`` into a private build folder first, so every
 figure below belongs to the files named here. Set A is the unstitched layout of

@@ -761,6 +761,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``b47b88e``, the last change of the size recovery.
+ECO 1 leaves it as it is and changes a copy through ``eco/eco1.patch``
+(section ECO 1).
 It was first frozen at ``d55e7a7`` for releases 1.0 and 1.1. From there on an
 RTL change needs a reason from a report, a review finding or a failing test,
 named in its commit. The outlines are:

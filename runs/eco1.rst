@@ -84,8 +84,15 @@ global router reported an overflow of 84 on the 99 nets and then rerouted the
 nets around the congestion, and the detailed router moved further
 neighbours aside, among them ``ring_reset_root_net`` and a scan-enable trunk.
 Against the base DEF, 126 existing nets have other wires, 62 are new and 55
-went with the old gates. Sign-off counts NETS_REROUTED rerouted nets. The
-detailed router ended with no violation.
+went with the old gates. Sign-off counts 240 rerouted nets, under the bound of
+280. The detailed router ended with no violation.
+
+Antennas
+--------
+
+The stricter antenna deck found no marker on the ECO's merged top GDS, as on
+release 1.2's (``runs/antenna_strict.rst``), so the stage has no diode step
+and adds no diode.
 
 Timing of the changed paths
 ---------------------------
@@ -136,8 +143,9 @@ What failed on the way
 - The plan first bounded the ECO's figures with fill counted, at 260 cells
   added, 250 removed and 250 nets rerouted. Sign-off counts no fill, so the cell
   bounds were tightened to 80 and 63. It counts the 55 nets that go with the old
-  gates as rerouted, which the plan had left out, and its first judged run gave
-  265, so the net bound was raised to 280 with that reason.
+  gates as rerouted, which the plan had left out, and its first judged run, on
+  the first placement, gave 265, so the net bound was raised to 280 with that
+  reason. The stage as committed gives 240.
 - Sign-off applies its deliberate faults to the base RTL, while the ECO's bench
   reads the patched copy. Each fault now rebuilds the copy (``build = "make
   eco1-source"``), and all nine fail their bench as they must.

@@ -56,7 +56,9 @@ requires the report to fail. It flags the gate on every metal step::
       ratio 616.1 at (0.47, 0.25)
     7 markers, 7 over a ratio of 220 or without a ratio
 
+The GDS files of release 1.3's checkout differ from the two checked here only
+in their time stamps. KLayout's ``strmcmp`` finds no difference between the
+layouts of either pair, so both results stand for release 1.3.
+
 Not checked: the partitions' own GDS alone, since their gates are inside the
-merged top GDS that was checked, and the ECO's GDS of the release checkout,
-which was checked only through its SHA-256 against the one run here
-(``runs/release_1.3.rst``).
+merged top GDS that was checked.

@@ -38,8 +38,9 @@ up to the pins adds to the block's own.
 The currents below are those of the sign-off drop check at the peak power,
 which is that of the BIST run (``runs/peak_power.rst``): 199.7 mW at the
 typical corner (1.20 V, 25 C), or 166.4 mA per rail. They were summed by
-``scripts/tap_current.py signoff/cmap_top.toml build/cmap_top/final.def
-build/top-signoff/full/ir`` from the check's current files.
+``make eco1-tap-current`` from the current files of the ECO's drop check
+(release 1.3), across the boxes over which the check feeds each tap
+(``runs/top_ir.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +50,7 @@ build/top-signoff/full/ir`` from the check's current files.
      - Tap (x, y in um)
      - VSS (mA)
    * - 718.68, 2644.38
-     - 14.05
+     - 32.30
      - 680.88, 2636.38
      - 32.41
    * - 1516.16, 2644.38
@@ -57,7 +58,7 @@ build/top-signoff/full/ir`` from the check's current files.
      - 1528.76, 2636.38
      - 12.98
    * - 2331.24, 2644.38
-     - 14.16
+     - 32.55
      - 2369.04, 2636.38
      - 32.33
    * - 718.68, 5.40
@@ -73,9 +74,10 @@ build/top-signoff/full/ir`` from the check's current files.
      - 2369.04, 13.40
      - 37.33
 
-The VDD taps sum to 129.8 mA against the 166.4 mA of the VSS taps, and the
-north VDD taps carry less than half of the north VSS taps. The difference was
-not traced, so the VDD column must not be taken as the rail's full current.
+The VDD taps sum to 166.41 mA and the VSS taps to 166.42 mA. Release 1.2's
+notes gave 129.8 mA for VDD, because the currents were then summed across the
+pins, and the north corner VDD taps take part of their current through vias
+just outside their pins (``runs/top_ir.rst``).
 
 The worst static drop is 0.473% (5.67 mV) on VDD in ``u_part_ne`` and 0.468%
 (5.62 mV) on VSS in ``u_part_nw``, against the top's limit of 1.3%. The

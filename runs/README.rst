@@ -389,3 +389,73 @@ paths, the diagnosis and the fix.
      - 0
      - 519,944
      - ``release_1.2.rst``
+   * - eco1-stage
+     - top
+     - ECO 1 on the routed top, router violations 0
+     - +1.522 (changed paths)
+     - 0
+     - +0.328 (fast, changed paths)
+     - -
+     - 0
+     - 519,998
+     - ``eco1.rst``
+   * - antenna-strict-1
+     - top
+     - stricter antenna deck on the merged GDS, base and ECO, no marker
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - ``antenna_strict.rst``
+   * - part-release-4
+     - partition
+     - ``signoff run --release``, SIGNOFF PASS, release 1.3
+     - +0.655
+     - 0
+     - +0.084 (fast)
+     - -
+     - 0
+     - 550,738
+     - ``release_1.3.rst``
+   * - top-signoff-7
+     - top
+     - whole sign-off, SIGNOFF PASS, release 1.3 base
+     - +0.372
+     - 0
+     - +0.044 (fast)
+     - -
+     - 0
+     - 519,944
+     - ``release_1.3.rst``
+   * - eco1-signoff-1
+     - top (ECO 1)
+     - whole sign-off, SIGNOFF PASS, release 1.3
+     - +0.372
+     - 0
+     - +0.044 (fast)
+     - -
+     - 0
+     - 519,998
+     - ``release_1.3.rst``
+   * - top-release-4
+     - top
+     - ``signoff run --release``, SIGNOFF PASS, release 1.3 base
+     - +0.372
+     - 0
+     - +0.044 (fast)
+     - -
+     - 0
+     - 519,944
+     - ``release_1.3.rst``
+   * - eco1-release-1
+     - top (ECO 1)
+     - ``signoff run --release``, SIGNOFF PASS, release 1.3
+     - +0.372
+     - 0
+     - +0.044 (fast)
+     - -
+     - 0
+     - 519,998
+     - ``release_1.3.rst``

@@ -1,6 +1,13 @@
 Flat timing across the hierarchy
 ================================
 
+The method below was first run for release 1.0, whose figures the later
+sections keep. In release 1.3, ``make eco1-flat-timing`` timed the ECO's top
+with release 1.2's partitions: setup +0.328 ns (top, func, capture and bist),
+hold +0.040 ns (top, fast), no failing endpoint, and a worst ``clk`` arrival
+of 2.679 ns at a register (``runs/release_1.3.rst``). The base gave +0.326 ns
+and +0.040 ns.
+
 Sign-off times the top with the partition's Liberty views, so no path inside a
 partition and no clock skew across its boundary is seen at the top.
 ``make flat-timing`` (``flow/flat.mk``) times ``cmap_top`` and its four

@@ -1,6 +1,14 @@
 Peak power for the IR limit
 ===========================
 
+The method below was first run for release 1.0, whose figures the later
+sections keep. In release 1.3, ``make eco1-peak-power`` ran both runs of the
+patched copy on the ECO's netlist: the BIST run stays the larger, 190.3 mW
+against 69.8 mW for the block over the busy spans and 20.8 mW against
+13.4 mW for the highest partition copy over the whole runs, and the top's own
+logic draws 15.8 mW in the workload against 11.6 mW in the BIST run
+(``runs/release_1.3.rst``).
+
 The IR limit holds at the peak power, which is the larger of the river-bank
 workload (``+test=workload``) and the BIST run (``+test=bist``) of the top's
 testbench. Sign-off measures power with one run of each level, named by its

@@ -28,3 +28,20 @@ cmap_top,sweep_ratio,1.03467
 cmap_top,synth_cells,19701
 cmap_top,timed_endpoints,56137
 cmap_top,wire_length_um,1.9295e+06
+cmap_top_eco1,bench_lanes,1
+cmap_top_eco1,bench_latency_cycles,12
+cmap_top_eco1,bench_sweep_cycles,4238
+cmap_top_eco1,cell_area_um2,519998
+cmap_top_eco1,core_area_um2,7.91618e+06
+cmap_top_eco1,die_area_um2,8.08162e+06
+cmap_top_eco1,excepted_endpoints,20052
+cmap_top_eco1,exceptions,27
+cmap_top_eco1,hold_slack_ns,0.044127
+cmap_top_eco1,max_delays_ns,98
+cmap_top_eco1,period_ns,8
+cmap_top_eco1,power_mw,199.699
+cmap_top_eco1,setup_slack_ns,0.37168
+cmap_top_eco1,sweep_ratio,1.03467
+cmap_top_eco1,synth_cells,19856
+cmap_top_eco1,timed_endpoints,56137
+cmap_top_eco1,wire_length_um,1.93193e+06

@@ -908,12 +908,187 @@ gates, and the neighbours that the detailed router moves aside to make way,
 about 110 in a trial of the stage.
 
 Spare cells
-~~~~~~~~~~~
+-----------
 
-The block carries no spare cells, so this change could not have been made in
-metal alone. Even the smallest form of it, a new borrow term for the upper byte
-(``Ml[7]`` and any of ``Ml[6:0]``), needs new gates. A later metal-only ECO
-would need spare gates placed with the design: a few of each small kind
-(``nand2``, ``nor2``, ``inv``, ``a21oi``, ``mux2``, ``buf``) and some scan
-flip-flops, spread near the interpolator, router and control, with inputs tied
-and marked dont_touch (flip-flops left free for the clock tree builder).
+Both levels carry spare gates, so that a late fix can be made by rewiring them
+in the metal and via layers alone. They are placed by the layout flow, not
+written in the RTL, which stays frozen.
+
+Group
+~~~~~
+
+One spare group holds the gates below. The mix follows the cells that this
+block's logic uses most. In the synthesized partition ``a22oi``, ``nor2``,
+``inv``, ``o21ai`` and ``nand2`` lead the logic gates, and ECO 1's new cone was
+22 ``nand2`` of 70 cells, then ``nand3``, ``nor2``, ``inv`` and ``a21oi``. The
+flip-flop is the block's own register cell. A ``buf_4`` can drive a long
+rewired net, and the multiplexer serves a changed select.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs tied
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 2
+     - 2
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 2
+     - 4
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 2
+     - 4
+   * - ``a21oi``
+     - ``sg13g2_a21oi_1``
+     - 1
+     - 3
+   * - ``a22oi``
+     - ``sg13g2_a22oi_1``
+     - 1
+     - 4
+   * - ``o21ai``
+     - ``sg13g2_o21ai_1``
+     - 1
+     - 3
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 1
+     - 2
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - 3
+   * - ``buf4``
+     - ``sg13g2_buf_4``
+     - 1
+     - 1
+   * - ``dff``
+     - ``sg13g2_dfrbpq_1``
+     - 1
+     - 2 (``D``, ``RESET_B``)
+   * - ``tie``
+     - ``sg13g2_tielo``
+     - 4
+     - 
+
+A group is 17 cells, 51.4 um of row and 194.1 um2. Its 28 inputs are spread
+over the four tie cells, seven on each, because the library's fanout limit of 8
+binds a tie cell's output as well. The list is kept in ``flow/spares/plan.txt``,
+which the layout stage and the spare check both read.
+
+Reach
+~~~~~
+
+A rewired path gains a spare gate at some distance from the logic it serves.
+The gate drives that distance of wire back to the load, and the gate ahead of it
+drives the same distance out. With drive-1 gates at the slow corner (Liberty of
+``sg13g2_nand2_1``, input transition 0.17 ns, 0.173 fF and 2.07 ohm per um of
+routed wire), the cost of one spare gate at a routed distance d is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - d (um)
+     - Spare gate (ns)
+     - Added to the driver (ns)
+     - Wire (ns)
+     - Total (ns)
+   * - 100
+     - 0.254
+     - 0.160
+     - 0.004
+     - 0.42
+   * - 150
+     - 0.318
+     - 0.219
+     - 0.008
+     - 0.55
+   * - 212
+     - 0.392
+     - 0.292
+     - 0.016
+     - 0.70
+   * - 300
+     - 0.495
+     - 0.395
+     - 0.032
+     - 0.92
+
+The partition's worst setup slack in release 1.3 is +0.655 ns, so one spare
+gate costing about 0.7 ns fits almost every register path. A routed distance of
+212 um is a straight-line distance of 150 um in the worst direction. The reach
+is therefore 150 um in a straight line from every standard cell to a group. The
+top's worst path (+0.372 ns) has less, and an ECO there checks the slack of its
+changed paths in its plan.
+
+Spread
+~~~~~~
+
+The groups stand on a staggered grid: rows 1.5 p apart, points sqrt(3) p apart
+along a row, every other row shifted by half a step. No place between the
+points is then farther than p from one of them. With p = 145 um and the cells
+of a group within about 15 um of its point, every standard cell is within about
+150 um of each kind. The grid covers the core at the partition and the spine at
+the top. Points are clamped 20 um inside the region and pushed out of macros to
+their nearest edge. The grid's offset is the one of 16 trial offsets (quarter
+steps) that needs the fewest groups, and points that no standard-cell row needs
+are dropped. The stage fails if any row position is then farther than p from a
+point. Standard cells outside the spine at the top (port buffers and antenna
+cells in the channels) are not served by the spine's groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Area (um2)
+     - Share of the level's cell area
+   * - ``cmap_part`` (each copy)
+     - 35
+     - 595
+     - 6,795
+     - 1.2% of 550,738 um2
+   * - ``cmap_top`` (spine)
+     - 26
+     - 442
+     - 5,048
+     - 1.0% of 519,944 um2
+
+The partition's final utilization rises by about 0.4 points, from 66.9%, and
+stays within 66% +/- 2 points, so its outline does not change. The top's
+channel widths stay as they are.
+
+Ties, clock and protection
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare input but the flip-flop's clock is tied low through the group's
+tie cells, never straight to a rail. Outputs are left open. The flip-flop's
+reset is tied low as well, so it holds 0 until a change uses it.
+
+The flip-flop's ``CLK`` is joined to the level's ``clk`` net before the clock
+tree is built, so the tree builder takes it as a sink like any other register.
+A metal-only change that uses it rewires ``D``, ``RESET_B`` and ``Q`` and
+leaves ``CLK`` on its leaf, so the clock tree's cells, places and sinks stay as
+they were. A change in the ``ring_clk`` or ``tck`` domain would have to move
+the pin to another tree and is not metal-only in that sense.
+
+The spares are placed and fixed (``LOCKED``) after placement and before the
+clock tree, in free sites of the legal placement, so no other cell moves. Every
+spare and tie net is marked dont_touch at once, so repair neither sizes,
+buffers nor removes them. The flip-flops get the mark right after the tree is
+built, since the tree builder refuses a dont_touch sink. Spares are added after
+the scan chains are stitched and are plain flip-flops, so no chain holds them.
+An ECO stage holds them in place unless it uses them.
+
+Names
+~~~~~
+
+A spare is named ``spare_gNN_KIND_K``, where ``NN`` numbers the group from the
+south-west, ``KIND`` is the kind above and ``K`` counts from 0 within the
+group (``spare_g07_nand2_1``). Tie nets take the name of their tie cell.

@@ -21,7 +21,8 @@ FORCE:
 
 PART_BUILD := $(BUILD)/cmap_part
 PART_CONFIG := $(ROOT)/flow/cmap_part/config.mk
-PART_HOOKS := $(wildcard $(ROOT)/flow/cmap_part/*.tcl) $(ROOT)/flow/scan_chains.tcl $(ROOT)/flow/buffer_tree.tcl
+PART_HOOKS := $(wildcard $(ROOT)/flow/cmap_part/*.tcl) $(ROOT)/flow/scan_chains.tcl $(ROOT)/flow/buffer_tree.tcl \
+	$(ROOT)/flow/spares.tcl $(ROOT)/flow/spares/plan.txt
 PART_SDC := $(ROOT)/constraints/cmap_part/cmap_part.sdc
 PART_RESULTS := $(PART_BUILD)/orfs/results/ihp-sg13g2/cmap_part/base
 PART_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROOT)/designs/cmap_part.json)

@@ -1,6 +1,7 @@
 TOP_BUILD := $(BUILD)/cmap_top
 TOP_CONFIG := $(ROOT)/flow/cmap_top/config.mk
-TOP_HOOKS := $(wildcard $(ROOT)/flow/cmap_top/*.tcl) $(ROOT)/flow/cmap_top/outline.py $(ROOT)/flow/scan_chains.tcl $(ROOT)/flow/buffer_tree.tcl
+TOP_HOOKS := $(wildcard $(ROOT)/flow/cmap_top/*.tcl) $(ROOT)/flow/cmap_top/outline.py $(ROOT)/flow/scan_chains.tcl $(ROOT)/flow/buffer_tree.tcl \
+	$(ROOT)/flow/spares.tcl $(ROOT)/flow/spares/plan.txt
 TOP_SDC := $(ROOT)/constraints/cmap_top/cmap_top.sdc
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/ihp-sg13g2/cmap_top/base
 TOP_THREADS := 4

@@ -63,7 +63,9 @@ export HOLD_SLACK_MARGIN = 0.1
 # clock tree: IHP's fanout limit of 8 binds the leaves and the root
 export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -distance_between_buffers 600 \
   -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
-export PRE_CTS_TCL = $(CMAP_FLOW)/sram_clock_detach.tcl
+export PRE_CTS_TCL = $(CMAP_FLOW)/pre_cts.tcl
+export CMAP_SPARE_PLAN = $(CMAP_ROOT)/flow/spares/plan.txt
+export CMAP_SPARE_LEVEL = cmap_part
 export POST_CTS_TCL = $(CMAP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 

@@ -61,6 +61,13 @@ foreach net [$block getNets] {
 source [file join [file dirname [info script]] .. buffer_tree.tcl]
 follow_clock_gates scan_enable
 
+# spare flip-flops kept from now on, once the tree builder has taken them as sinks
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_*_dff_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 source $::env(CMAP_SDC)

@@ -74,6 +74,9 @@ export SKIP_REPORT_METRICS = 1
 export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -distance_between_buffers 800 \
   -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/spares.tcl
+export CMAP_SPARE_PLAN = $(PROJECT_DIR)/flow/spares/plan.txt
+export CMAP_SPARE_LEVEL = cmap_top
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export CMAP_TOP_SDC := $(PROJECT_DIR)/constraints/cmap_top/cmap_top.sdc
 

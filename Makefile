@@ -17,6 +17,7 @@ all: part-place top-place
 -include flow/shift_hold.mk
 -include flow/area.mk
 -include flow/antenna.mk
+-include flow/spares.mk
 -include flow/eco1_source.mk
 -include flow/eco1.mk
 

@@ -1091,4 +1091,133 @@ Names
 
 A spare is named ``spare_gNN_KIND_K``, where ``NN`` numbers the group from the
 south-west, ``KIND`` is the kind above and ``K`` counts from 0 within the
-group (``spare_g07_nand2_1``). Tie nets take the name of their tie cell.
+group (``spare_g07_nand2_1``). The net of tie cell ``spare_gNN_tie_K`` is
+``spare_gNN_low_K``, since sign-off's netlist reader refuses a net and a cell
+of the same name.
+
+ECO 2: IDCODE version 2
+-----------------------
+
+From release 1.4 on, the TAP's IDCODE carries version 2, so that a test
+program can tell parts of release 1.4 from earlier ones. IDCODE changes from
+``0x1C3A0001`` to ``0x2C3A0001``. Nothing else of the TAP, the scan chains or
+the function changes. The change is made on ECO 1's routed top by rewiring one
+spare group, in the metal and via layers alone.
+
+``eco/eco2.patch`` is applied after ECO 1's patch to a copy in
+``build/eco2/source``. It changes the TAP's ``IDCODE`` constant, the model's
+and the TAP pattern generator's IDCODE, and the bench's expected IDCODE in the
+copy. It also adds an ``idcode`` case, which reads IDCODE through the TAP after
+the resets, through the pause states, after ``BYPASS`` and after a TAP reset.
+
+Capture logic
+~~~~~~~~~~~~~
+
+``IDCODE`` and the BIST status share one shift register, ``u_tap.data_shift``.
+In Capture-DR with ``IDCODE`` selected it loads the code, so only the capture
+value of bits 28 (1 to 0) and 29 (0 to 1) changes. ``make eco2-plan`` finds
+the logic in ECO 1's routed top (``scripts/eco2_plan.py``). It takes the D net
+of each register by name, and the capture-select net as the nearest net in bit
+28's fan-in whose function over the TAP's ``state`` and ``instruction``
+registers is Capture-DR with ``IDCODE``. It evaluates each candidate's cone
+from the cells' Liberty functions for all 256 values, and a register that
+resets to 1 from a reset-to-0 cell counts as holding its complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Net in ECO 1's top
+     - Driver
+   * - next state of ``data_shift[28]``
+     - ``_13831_``
+     - ``_28842_`` (``nand2``)
+   * - next state of ``data_shift[29]``
+     - ``_13834_``
+     - ``_28845_`` (``o21ai``)
+   * - capture-select, Capture-DR with ``IDCODE``
+     - ``_13711_``
+     - ``_28723_`` (``nor2b``)
+
+Gate-level change
+~~~~~~~~~~~~~~~~~
+
+With ``d`` the present next state and ``s`` the capture-select net, the new
+next states are ``d28 & !s`` and ``d29 | s``. Where ``s`` is low both equal
+the old ones, and where it is high bit 28 loads 0 and bit 29 loads 1. In
+gates:
+
+- bit 28: ``nor2(inv(d28), s)``
+- bit 29: ``inv(nor2(d29, s))``
+
+Two inverters and two ``nor2`` gates do this, so one spare group serves. The
+stage takes the group with the smallest largest distance from the two
+registers and the select net's driver:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Role
+     - Nearest of the three (um)
+   * - ``spare_g03_inv_0``
+     - ``inv(d28)``
+     - 115.0
+   * - ``spare_g03_nor2_0``
+     - bit 28's new D
+     - 124.1
+   * - ``spare_g03_nor2_1``
+     - ``nor2(d29, s)``
+     - 137.6
+   * - ``spare_g03_inv_1``
+     - bit 29's new D
+     - 141.7
+
+Distances are routed (x plus y) from the spare's origin to the nearest of the
+registers and the driver. The largest from any of the three is 153.1 um.
+
+Nets whose pins change
+~~~~~~~~~~~~~~~~~~~~~~
+
+Eleven nets change their pins and are routed again: the two old D nets (each
+loses a register pin and gains a spare input), the capture-select net (gains
+two spare inputs), the four new nets between the spares and the registers
+(``eco2_bit28_inverted``, ``eco2_bit28``, ``eco2_bit29_inverted``,
+``eco2_bit29``), and the group's four tie nets, which lose the spare inputs.
+Every other net keeps its wires. The stage holds them as fixed special wires in
+a scratch session from the edited DEF, routes the eleven nets there, and
+splices their wiring into the edited DEF. An antenna fault on a new wire is
+mended by a jump to a higher layer, since a diode would change the base layers.
+
+Timing of the changed paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two registers are in the ``tck`` domain (50 ns). Slack into their D pins on
+ECO 1's routed top before the change, with parasitics extracted by the layout
+tool (``make eco2-plan``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slow corner (ns)
+     - Fast corner (ns)
+   * - setup
+     - +7.201
+     - +7.676
+   * - hold
+     - +0.441
+     - +0.154
+
+Each bit gains two drive-1 gates and up to about 300 um of wire, about 1.5 ns
+at the slow corner by the table of section Spare cells, so setup keeps over
+5 ns. Hold only gains delay.
+
+Bounds
+~~~~~~
+
+The ECO's sign-off configuration keeps ports, pins, pin order, outline, clock
+tree, placement and base layers from ECO 1's final DEF, and lets only the
+metal and via layers change. ``cells_added``, ``cells_removed``,
+``cells_moved`` and ``cells_resized`` are each 0. ``nets_rerouted`` is at most
+11, the nets whose pins change.

@@ -302,7 +302,7 @@ foreach site $sites {
   # inputs low through the group's ties, shared in turn; the flip-flop's clock joins the tree
   set ties {}
   foreach tie [dict get $cells tie] {
-    set net [odb::dbNet_create $block [$tie getName]]
+    set net [odb::dbNet_create $block [string map {_tie_ _low_} [$tie getName]]]
     [$tie findITerm L_LO] connect $net
     lappend ties $net
   }

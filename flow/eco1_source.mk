@@ -1,6 +1,6 @@
 ECO1_BUILD := $(BUILD)/eco1
 ECO1_SOURCE := $(ECO1_BUILD)/source
-ECO1_PATCHES := $(sort $(wildcard $(ROOT)/eco/*.patch))
+ECO1_PATCHES := $(ROOT)/eco/eco1.patch
 ECO1_CASE := rounding
 
 # the bench runs from the root, so the copy is named by its path from there
@@ -9,7 +9,7 @@ ECO1_PLACE := $(patsubst $(ROOT)/%,%,$(ECO1_SOURCE))
 .PHONY: eco1-source eco1-case-fails
 eco1-source: $(ECO1_SOURCE)/design.json
 
-$(ECO1_BUILD)/source.inputs: $(wildcard $(ROOT)/eco/*) $(wildcard $(ROOT)/rtl/*) $(wildcard $(ROOT)/model/*.py) \
+$(ECO1_BUILD)/source.inputs: $(ECO1_PATCHES) $(wildcard $(ROOT)/rtl/*) $(wildcard $(ROOT)/model/*.py) \
 		$(wildcard $(ROOT)/tests/cases/faults/*) $(ROOT)/scripts/gen_cases.py $(ROOT)/scripts/relocate_design.py \
 		$(ROOT)/design.json FORCE
 	$(call content-stamp,$(ECO1_PLACE))

@@ -7,6 +7,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("design")
 parser.add_argument("output")
 parser.add_argument("--source", help="folder that holds the design's RTL and model")
+parser.add_argument("--bench", help="folder that holds the bench's files")
 parser.add_argument("--cases", help="folder that holds the bench's cases")
 parser.add_argument("--only", help="keep this bench run alone")
 args = parser.parse_args()
@@ -18,6 +19,9 @@ bench = design["bench"]
 if args.source:
     design["files"] = [f"{args.source}/{path}" for path in design["files"]]
     design["model"] = f"{args.source}/{design['model']}"
+
+if args.bench:
+    bench["files"] = [f"{args.bench}/{path}" for path in bench["files"]]
 
 # the bench reads tests/cases unless +cases names another folder
 if args.cases:

@@ -10,6 +10,8 @@ parser.add_argument("changes", help="the ECO stage's list of added and removed c
 parser.add_argument("png")
 parser.add_argument("--width", type=int, default=1200)
 parser.add_argument("--margin", type=float, default=15.0, help="um around the new cells")
+parser.add_argument("--solid", default="added", help="kind of line drawn solid")
+parser.add_argument("--outline", default="removed", help="kind of line drawn as an outline")
 args = parser.parse_args()
 
 layout = db.Layout()
@@ -19,7 +21,7 @@ top = layout.top_cell()
 # added cells drawn solid, removed ones as outlines where they stood
 added = layout.layer(1020, 0)
 removed = layout.layer(1021, 0)
-counts = {"added": 0, "removed": 0}
+counts = {args.solid: 0, args.outline: 0}
 with open(args.changes) as changes:
     for line in changes:
         words = line.split()
@@ -32,10 +34,10 @@ with open(args.changes) as changes:
         x = int(round(float(words[3]) / layout.dbu))
         y = int(round(float(words[4]) / layout.dbu))
         box = db.Box(x, y, x + size.width(), y + size.height())
-        top.shapes(added if words[0] == "added" else removed).insert(box)
+        top.shapes(added if words[0] == args.solid else removed).insert(box)
         counts[words[0]] += 1
-if not counts["added"]:
-    sys.exit(f"{args.changes}: no added cell")
+if not counts[args.solid]:
+    sys.exit(f"{args.changes}: no {args.solid} cell")
 
 view = lay.LayoutView()
 view.set_config("background-color", "#101010")
@@ -67,5 +69,5 @@ show("1020/0", 0xe03030, 0xff6060, 0)
 window = top.bbox_per_layer(added).to_dtype(layout.dbu).enlarged(args.margin)
 height = int(round(args.width * window.height() / window.width()))
 view.save_image_with_options(args.png, args.width, height, 0, 1, 0, window, False)
-print(f"{args.png}: {args.width} x {height} px, {counts['added']} added and {counts['removed']} removed cells, "
+print(f"{args.png}: {args.width} x {height} px, {counts[args.solid]} {args.solid} and {counts[args.outline]} {args.outline} cells, "
       f"window {window.width():.0f} x {window.height():.0f} um")

@@ -118,7 +118,7 @@ $(TOP_BUILD)/groute.def: $(TOP_BUILD)/groute.inputs
 	grep -E "^(setup|hold|latency)" $(TOP_BUILD)/groute_timing.txt
 	grep -E "^clock (clk|pin)|levels" $(TOP_BUILD)/groute_clock.txt
 
-$(TOP_BUILD)/route.inputs: $(TOP_BUILD)/groute.def $(TOP_CONFIG) $(TOP_HOOKS) FORCE
+$(TOP_BUILD)/route.inputs: $(TOP_BUILD)/groute.def $(TOP_CONFIG) $(TOP_HOOKS) $(ROOT)/tools/route_repair.tcl FORCE
 	$(call content-stamp,)
 
 $(TOP_BUILD)/routed.def: $(TOP_BUILD)/route.inputs

@@ -87,5 +87,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/antennas.tcl
 # setup once routed, so timing is repaired after the tree only.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# detailed routing: detours around the spine's crowded west edge can cost a weak driver on a
+# long path up to 0.8 ns, which only the routed wires show, so the routed top is repaired once
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_repair.tcl
+export ROUTE_REPAIR_SETUP_MARGIN = 0.3
+export ROUTE_REPAIR_HOLD_MARGIN = 0.02
+
 # fill: no decap cells, since they break the Metal1 spacing rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

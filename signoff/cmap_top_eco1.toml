@@ -4,7 +4,7 @@ patience = 2
 
 [vars]
 design = "build/eco1/source/design.json"   # the patched copy: rounded output video
-part_views = "build/views/cmap_part"       # release 1.2's partition, unchanged by the ECO
+part_views = "build/views/cmap_part"       # the base partition, unchanged by the ECO
 
 [files]
 synth = "build/eco1/synth.v"
@@ -14,17 +14,17 @@ gds = "build/eco1/top/final.gds"
 [frozen]
 start = "build/cmap_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# the 63 gates of the old suppression cone that served only the output buffer's video bits;
+# the 61 gates of the old suppression cone that served only the output buffer's video bits;
 # the ECO removes them once their new cone drives the same nets, and resizes none
 except = [
-  "_16998_", "_16999_", "_17000_", "_17001_", "_17002_", "_17003_", "_17004_", "_17005_",
-  "_17007_", "_17008_", "_17009_", "_17010_", "_17011_", "_17012_", "_17013_", "_17014_",
-  "_17015_", "_17016_", "_17017_", "_17018_", "_17019_", "_17020_", "_17021_", "_17022_",
-  "_17023_", "_17024_", "_17025_", "_17026_", "_17027_", "_17028_", "_17029_", "_17030_",
-  "_17031_", "_17032_", "_17033_", "_17034_", "_17035_", "_17036_", "_17037_", "_17038_",
-  "_17039_", "_17040_", "_17041_", "_17356_", "_17357_", "_17358_", "_17359_", "_17360_",
-  "_17361_", "_17362_", "_17363_", "_17364_", "_17365_", "_17366_", "_17367_", "_17368_",
-  "_17369_", "_17370_", "_17371_", "_17372_", "_17373_", "_17374_", "_17375_",
+  "_15983_", "_15984_", "_15985_", "_15986_", "_15987_", "_15988_", "_15989_", "_15990_",
+  "_15991_", "_15992_", "_15993_", "_15994_", "_15995_", "_15996_", "_15997_", "_15998_",
+  "_15999_", "_16000_", "_16001_", "_16002_", "_16003_", "_16004_", "_16005_", "_16006_",
+  "_16007_", "_16008_", "_16009_", "_16010_", "_16011_", "_16012_", "_16013_", "_16014_",
+  "_16015_", "_16016_", "_16017_", "_16018_", "_16019_", "_16020_", "_16021_", "_16022_",
+  "_16023_", "_16024_", "_16025_", "_16026_", "_16027_", "_16028_", "_16029_", "_16030_",
+  "_16031_", "_16032_", "_16033_", "_16034_", "_16035_", "_16036_", "_16037_", "_16038_",
+  "_16039_", "_16040_", "_16041_", "_16051_", "rebuffer25713",
 ]
 reason = "ECO 1 replaces the cone that forms result_data, ahead of the output buffer, and nothing else"
 
@@ -34,12 +34,12 @@ figure = "cells_moved"
 max = 0
 
 [[goal]]
-figure = "cells_added"         # the 70 gates of the new cone, and room for 10 repair cells
-max = 80
+figure = "cells_added"         # the 69 gates of the new cone, and room for 10 repair cells
+max = 79
 
 [[goal]]
-figure = "cells_removed"       # the 63 gates of the old cone
-max = 63
+figure = "cells_removed"       # the 61 gates of the old cone
+max = 61
 
 [[goal]]
 figure = "nets_rerouted"       # 99 nets whose pins change, 55 that go with the old gates, and about 110 that the router moves aside

@@ -19,7 +19,9 @@ all: part-place top-place
 -include flow/antenna.mk
 -include flow/spares.mk
 -include flow/eco1_source.mk
+-include flow/eco2_source.mk
 -include flow/eco1.mk
+-include flow/eco2.mk
 
 .PHONY: test model
 test:
@@ -28,14 +30,19 @@ test:
 model:
 	model/murphi/run.sh
 
-# every level to GDS and its whole sign-off run, partition first, then ECO 1 on the routed top,
-# with the figures recorded in runs/signoff.csv; outside CI. The top's and the ECO's whole runs
-# go side by side.
-.PHONY: signoff
+# every level to GDS and its whole sign-off run, partition first, then ECO 1 on the routed top and
+# ECO 2 on ECO 1's, with the figures recorded in runs/signoff.csv; outside CI. Two whole runs go
+# side by side at a time.
+.PHONY: signoff signoff-base-checks
 signoff:
-	$(MAKE) part-final part-equiv part-signoff views-part SIGNOFF_FLAGS=--record
-	$(MAKE) top-final top-equiv eco1-source eco1-case-fails eco1-final
+	$(MAKE) part-final part-equiv part-signoff views-part spares-check-part SIGNOFF_FLAGS=--record
+	$(MAKE) top-final top-equiv spares-check-top spares-case eco1-source eco1-case-fails eco1-final
+	$(MAKE) eco2-source eco2-case-fails eco2-final
 	$(MAKE) -j 2 top-signoff eco1-signoff SIGNOFF_FLAGS=--record
+	$(MAKE) -j 2 eco2-signoff signoff-base-checks SIGNOFF_FLAGS=--record
+	$(MAKE) eco2-checks
+
+signoff-base-checks:
 	$(MAKE) views-top views-check flat-timing peak-power shift-hold shift-hold-case
 	$(MAKE) eco1-checks
 

@@ -30,16 +30,19 @@ targets build or check one part of the flow.
        the final netlists, the checks on bad inputs, both equivalence proofs,
        and ECO 1: its patched copy, its new case on the base RTL, its design,
        bench and coverage checks, the stage on the routed top with its proof
-       and frozen check (about 30 minutes; the ECO's mutants and faults run in
-       ``make signoff`` only)
+       and frozen check, the spare check after detailed routing, and ECO 2: its
+       copy, its case on ECO 1's RTL, its design, bench and coverage checks,
+       the metal-only stage with its proof and frozen check (about 35 minutes;
+       the ECOs' mutants and faults run in ``make signoff`` only)
    * - ``make signoff``
-     - every level to GDS and ECO 1 on the routed top, the three whole sign-off
-       runs with their figures recorded, the hand-off views and their
-       read-back, flat timing, peak power and the shift-hold scope for the base
-       and for the ECO, and the ECO's netlist runs, test files, trees and tap
-       currents (outside CI)
+     - every level to GDS with the spare check, ECO 1 on the routed top and
+       ECO 2 on ECO 1's, the four whole sign-off runs with their figures
+       recorded, the hand-off views and their read-back, flat timing, peak
+       power and the shift-hold scope for the base and for each ECO, and the
+       ECOs' netlist runs, test files, trees, tap currents and, for ECO 2, the
+       stricter antenna deck (outside CI)
    * - ``signoff run signoff/cmap_part.toml --release``, and the same for
-       ``cmap_top`` and ``cmap_top_eco1``
+       ``cmap_top_eco2``
      - the release bars, after ``make signoff``
    * - ``signoff lock``
      - the limits files against their locked copies
@@ -52,7 +55,24 @@ targets build or check one part of the flow.
    * - ``make eco1-checks``, ``make eco1-views``, ``make eco1-pictures``
      - the project's checks on the ECO's top, release 1.3's hand-off views,
        and the pictures of the ECO
+   * - ``make spares-check``, ``make spares-case``
+     - the spare check on each level's final DEF (counts, reach, ties, clock,
+       open outputs, chains, fixed placement), and five bad-input copies of
+       the partition's DEF that it must refuse
+   * - ``make eco2-source``, ``make eco2-case-fails``
+     - the copy with ECO 1's and ECO 2's patches in ``build/eco2/source``, with
+       release 1.4's TAP patterns, and the ``idcode`` case with ECO 2's bench
+       on ECO 1's RTL, where it must fail
+   * - ``make eco2-plan``, ``make eco2-final``
+     - the query of the capture logic, the select net and the spares with the
+       changed paths' slack, and the metal-only stage from ECO 1's routed top
+       to GDS (``build/eco2/top``)
+   * - ``make eco2-checks``, ``make eco2-netlist-idcode``,
+       ``make eco2-netlist-idcode-fails``, ``make eco2-pictures``
+     - the project's checks on ECO 2's top, the IDCODE read through the TAP on
+       its netlist and, where it must fail, on ECO 1's, and the pictures
    * - ``make antenna-strict-base``, ``make antenna-strict-eco1``,
+       ``make antenna-strict-eco2``,
        ``make antenna-case``
      - the stricter antenna deck on the merged top GDS of the base and of the
        ECO (about 40 minutes each), and its bad-input case

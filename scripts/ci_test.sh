@@ -40,7 +40,7 @@ step bench-checks env BENCH=build/signoff/ci-top-function/bench/obj/bench script
 # layout at full size through detailed routing, the floorplan and early
 # constraint checks on each placed design, and the route checks; the top's
 # sign-off configuration reads the partition's hand-off views
-step part-layout make part-place part-chains part-check part-early part-route part-route-check part-final views-part
+step part-layout make part-place part-chains part-check part-early part-route part-route-check part-final views-part spares-check-part
 step top-layout make top-place top-chains top-check top-early top-route top-route-check
 
 # shift, BIST and four-state runs of the final netlists of both levels
@@ -49,14 +49,22 @@ step netlist-sim make top-final netlist-chains-test netlist-sim
 # ECO 1: the patched copy with its new case, which must fail on the base RTL, the copy's design
 # and bench checks, then the stage on the routed top with the router's violation count, the proof
 # against the patched synthesis and the frozen check.
-# The ECO's mutants and faults run in make signoff only, to keep CI near 30 minutes.
+# The ECOs' mutants and faults run in make signoff only, to keep CI near 30 minutes.
 step eco1-function bash -c "make eco1-source eco1-case-fails && signoff run signoff/cmap_top_eco1.toml \
     --only lock,design,bench,coverage -j $jobs --out build/signoff/ci-eco1-function"
 step eco1-layout bash -c "make eco1-final && signoff run signoff/cmap_top_eco1.toml \
     --only equiv,frozen -j $jobs --out build/signoff/ci-eco1-layout"
 
-# final layouts against the floorplan and scan targets, and the checks on bad inputs
-step final-checks make part-final-check top-final-check chains-check final-checks-cases antenna-case
+# ECO 2: the copy with both patches, its idcode case on ECO 1's RTL, which must fail, and the copy's
+# checks, then the metal-only stage on ECO 1's routed top with the proof and the frozen check
+step eco2-function bash -c "make eco2-source eco2-case-fails && signoff run signoff/cmap_top_eco2.toml \
+    --only lock,design,bench,coverage -j $jobs --out build/signoff/ci-eco2-function"
+step eco2-layout bash -c "make eco2-final && signoff run signoff/cmap_top_eco2.toml \
+    --only equiv,frozen -j $jobs --out build/signoff/ci-eco2-layout"
+
+# final layouts against the floorplan, scan and spare-cell targets, and the checks on bad inputs
+step final-checks make part-final-check top-final-check chains-check final-checks-cases antenna-case \
+    spares-check-top spares-case
 
 # chain definitions and TAP patterns against the final netlists, and the hand-off checks on bad inputs
 step test-files make test-files-check final-chains-check test-files-cases pin-table-cases views-cases

@@ -42,8 +42,8 @@ figure = "cells_removed"       # the 61 gates of the old cone
 max = 61
 
 [[goal]]
-figure = "nets_rerouted"       # 99 nets whose pins change, 55 that go with the old gates, and about 110 that the router moves aside
-max = 280
+figure = "nets_rerouted"       # 96 nets whose pins change, 53 that go with the old gates, and about 40 that the router moves aside
+max = 200
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -27,7 +27,7 @@ ECO2_SIGNOFF := $(BUILD)/eco2-signoff
 
 ECO2_ENV = $(TOP_PNR_ENV) CMAP_SDC=$(TOP_SDC) CMAP_OUT=$(ECO2_TOP) CMAP_PLAN=$(ECO2_TOP)/plan.txt \
 	CMAP_LEFS="$(KIT_LEFS) $(CMAP_PART_LEF)" FASTROUTE_TCL=$(ROOT)/flow/cmap_top/fastroute.tcl \
-	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal4
 
 # the plan: the changed registers' capture logic, the select net and the spares, found in ECO 1's
 # routed top, and the changed paths' slack before the change

@@ -15,8 +15,8 @@ gds = "build/eco2/top/final.gds"
 [frozen]
 start = "build/eco1/top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
-          "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+# the ECO routes its nets on Metal2 to Metal4, so every layer above them is held as well
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 [[goal]]
 figure = "cells_added"
@@ -35,7 +35,7 @@ figure = "cells_resized"
 max = 0
 
 [[goal]]
-figure = "nets_rerouted"       # the plan's count of nets whose pins change, a placeholder until the plan sets it
+figure = "nets_rerouted"       # the plan's eleven nets whose pins change, and no other
 max = 11
 
 [[macro]]

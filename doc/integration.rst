@@ -500,7 +500,7 @@ Memory BIST
    configuration and clears the map, which ends 535 to 539 ``clk`` cycles
    after ``rst_n`` rises in the netlist simulation. A BIST_RUN loaded before
    ``vin_ready`` rises starts nothing.
-#. IDCODE read (0x1C3A0001).
+#. IDCODE read (0x2C3A0001 from release 1.4 on, 0x1C3A0001 before).
 #. BIST_RUN. The run starts when BIST_RUN becomes current, at the rising edge
    of ``tck`` that leaves Update-IR.
 #. 924 ``tck`` cycles in Run-Test/Idle.
@@ -564,12 +564,15 @@ Test files
      - Test-Logic-Reset and IDCODE
    * - ``patterns/bist.pat``
      - resets, IDCODE, BIST_RUN, the wait and BIST_STATUS
+   * - ``patterns/release_1.4/*.pat``
+     - the same three for release 1.4, whose IDCODE reads 0x2C3A0001
 
 ``make test-files`` traces the chains from the final netlists of both levels
 (``6_final.v`` of the layout flow, the netlists that the netlist simulations
 read) with the Liberty of the slow corner, and writes the patterns
 (``scripts/trace_chains.py``, ``scripts/tap_patterns.py``). It never rebuilds a
-layout. ``make test-files-check`` writes both again under the build folder
+layout. Release 1.4's patterns come from the generator of ECO 2's copy
+(``make eco2-patterns``), and ``make eco2-patterns-check`` compares them. ``make test-files-check`` writes both again under the build folder
 and fails if they differ from the files in the repository, and
 ``make final-chains-check`` holds the chain definitions to the scan rules of
 the specification against the final netlists and the placed top.

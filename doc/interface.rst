@@ -328,7 +328,9 @@ Test access port
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads
 0b0001, the code of IDCODE, so that an instruction scan without shifting can
-never select BIST_RUN. There is no boundary-scan register.
+never select BIST_RUN. There is no boundary-scan register. IDCODE's version
+field (bits 31:28) is 2 from release 1.4 on (ECO 2) and 1 before, so a test
+program can tell the releases apart.
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +341,7 @@ never select BIST_RUN. There is no boundary-scan register.
      - Action
    * - 0b0001
      - IDCODE
-     - 32 bits, 0x1C3A0001
+     - 32 bits, 0x2C3A0001 (0x1C3A0001 up to release 1.3)
      - selected after a TAP reset
    * - 0b0100
      - SCAN_MODE

@@ -131,7 +131,7 @@ eco2-trees: $(ECO2_TOP)/final.def
 		|| { tail -20 $(ECO2_BUILD)/trees.log; exit 1; }
 	cat $(ECO2_BUILD)/trees.txt
 
-eco2-checks: eco2-netlist-sim eco2-netlist-idcode eco2-netlist-idcode-fails eco2-test-files eco2-flat-timing \
+eco2-checks: eco2-patterns-check eco2-netlist-sim eco2-netlist-idcode eco2-netlist-idcode-fails eco2-test-files eco2-flat-timing \
 	eco2-peak-power eco2-shift-hold eco2-views eco2-tap-current eco2-trees antenna-strict-eco2
 
 # the routed top, and a close-up of the four rewired spares and the registers they serve

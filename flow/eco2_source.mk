@@ -90,3 +90,13 @@ eco2-netlist-idcode-fails: $(ECO2_SOURCE)/design.json
 	diff $(ECO2_NETLIST_FAILS)/expected.txt $(ECO2_NETLIST_FAILS)/failed.txt
 	cat $(ECO2_NETLIST_FAILS)/errors.txt
 	grep -E "^BENCH FAIL" $(ECO2_NETLIST_FAILS)/netlist-shift/sim.log
+
+# release 1.4's TAP patterns, as the copy's generator writes them, kept for the test engineer
+.PHONY: eco2-patterns eco2-patterns-check
+eco2-patterns: $(ECO2_SOURCE)/design.json
+	mkdir -p $(ROOT)/patterns/release_1.4
+	cp $(ECO2_SOURCE)/patterns/*.pat $(ROOT)/patterns/release_1.4/
+
+eco2-patterns-check: $(ECO2_SOURCE)/design.json
+	diff -r $(ECO2_SOURCE)/patterns $(ROOT)/patterns/release_1.4 \
+		|| { echo "FAIL patterns/release_1.4 is not what ECO 2's generator writes"; exit 1; }

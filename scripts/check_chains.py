@@ -20,6 +20,8 @@ BALANCE_PCT = 1.0
 LOCKUP = "sg13g2_dllrq_1"
 SCAN_CLOCKS = ("clk", "ring_clk")
 TAP = "u_tap."
+# spare flip-flops of the layout, which stay out of every chain (make spares-check)
+SPARE = re.compile(r"spare_g\d+_dff_\d+$")
 
 # partition p holds the cells {y[0], x[0]} = p, and chain i passes through segment i mod 6 of partition i / 6
 PARTITIONS = ("u_part_sw", "u_part_se", "u_part_nw", "u_part_ne")
@@ -393,6 +395,7 @@ def check_layout(level, chains, netlist, faults, figures, exact=False):
 
 def check_coverage(level, owner, netlist, faults, figures):
     counted = 0
+    spares = 0
     others = {}
     for name, component in netlist.design["components"].items():
         cell = netlist.cells.get(component["cell"])
@@ -406,6 +409,11 @@ def check_coverage(level, owner, netlist, faults, figures):
         if port not in SCAN_CLOCKS:
             others[port] = others.get(port, 0) + 1
             continue
+        if SPARE.match(name):
+            spares += 1
+            if name in owner:
+                faults.append(f"{level}: spare flip-flop {name} is in a chain")
+            continue
         if not cell["scan"]:
             faults.append(f"{level}: flip-flop {name} on {port} is not a scan flip-flop")
             continue
@@ -413,7 +421,8 @@ def check_coverage(level, owner, netlist, faults, figures):
         if name not in owner:
             faults.append(f"{level}: scan flip-flop {name} on {port} is in no chain")
     left_out = "".join(f", {count} on {port} left out" for port, count in sorted(others.items()))
-    figures[f"{level}_scan_flops"] = f"{counted} on {' and '.join(SCAN_CLOCKS)}, {len(owner)} chain elements{left_out}"
+    figures[f"{level}_scan_flops"] = (f"{counted} on {' and '.join(SCAN_CLOCKS)}, {len(owner)} chain elements{left_out}, "
+                                      f"{spares} spare flip-flops left out")
 
 
 def check_ends(chains, placed, part_lef, sync, faults, far, figures):

@@ -87,6 +87,10 @@ $(ECO2_TOP)/final.def: $(ECO2_TOP)/6_1_fill.odb $(TOP_PART_GDS)
 	cp $(ECO2_RESULTS)/6_final.odb $(ECO2_TOP)/final.odb
 	cp $(ECO2_RESULTS)/6_final.gds $(ECO2_TOP)/final.gds
 	cp $(ECO2_RESULTS)/6_final.def $@
+	rm -f $(ECO2_TOP)/after.txt
+	$(ECO2_ENV) CMAP_DB=$(ECO2_TOP)/final.odb CMAP_REPORT=$(ECO2_TOP)/after.txt \
+		$(PNR_RUN) flow/eco2/slack.tcl > $(ECO2_TOP)/after.log 2>&1 || { tail -20 $(ECO2_TOP)/after.log; exit 1; }
+	cat $(ECO2_TOP)/after.txt
 
 eco2-signoff: $(ECO2_TOP)/final.def
 	cd $(ROOT) && signoff run signoff/cmap_top_eco2.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF)/full

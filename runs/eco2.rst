@@ -1,0 +1,136 @@
+ECO 2: IDCODE version 2
+=======================
+
+ECO 2 sets IDCODE's version field to 2, so that IDCODE reads ``0x2C3A0001``
+from release 1.4 on. It is made on ECO 1's routed top of the spare-cell base
+by rewiring four cells of one spare group, in the metal and via layers alone
+(specification, section ECO 2). The figures below come from ``make eco2-final``
+on the base and ECO 1 of commit ``c1628d2`` and later, run in the working
+build, with the sign-off checks named in each section. The release's own run is
+in ``release_1.4.rst``.
+
+Patch and case
+--------------
+
+``eco/eco2.patch`` changes the TAP's constant, the model, the TAP pattern
+generator and the bench's expected IDCODE in the copy, and adds the
+``idcode`` case. ``make eco2-source`` applies it after ECO 1's patch. With
+ECO 2's bench and case on ECO 1's RTL the bench fails on the IDCODE reads
+alone (``make eco2-case-fails``)::
+
+    ERROR at ...: IDCODE read 1c3a0001, expected 2c3a0001
+    ERROR at ...: IDCODE through Pause-DR read 1c3a0001, expected 2c3a0001
+    BENCH FAIL 4 errors
+
+On the netlist side, the shift run replays the copy's ``scan_entry`` and
+``scan_exit`` patterns, which read IDCODE. On ECO 1's routed netlist it fails at
+exactly the four ``tdo`` lines of bits 28 and 29 and nowhere else
+(``make eco2-netlist-idcode-fails``), and the same run with the base patterns
+passes. On the patched copy the function checks pass: lock, design, bench (17
+runs), coverage (99.37% of lines, 98.56% of branches), and mutants (26 of 30
+and 16 of 20, with the base top's survivors), in a working run on the copy.
+
+Plan
+----
+
+``make eco2-plan`` found the D nets of ``u_tap.data_shift[28]`` (``_13831_``,
+from a ``nand2``) and ``[29]`` (``_13834_``, from an ``o21ai``), and the
+capture-select net ``_13711_`` (a ``nor2b``) as the nearest net in bit 28's
+fan-in whose function over the TAP state and instruction registers is
+Capture-DR with IDCODE. Group ``spare_g03`` lies 115 to 142 um from the nearest
+of the three, 153 um from the farthest.
+
+Stage
+-----
+
+The stage (``flow/eco2/``) works in four steps, each saving its result:
+
+#. ``edit.tcl`` on ECO 1's final database: the four spares' inputs leave their
+   tie nets, the spares are joined as planned, and the eleven nets whose pins
+   change lose their wires (``1_edit.odb``, ``edit.def``).
+#. ``route.tcl`` in a scratch session from ``edit.def``: every other net
+   becomes a special net whose segments and vias are fixed shapes, and global
+   and detailed routing reach the eleven nets on Metal2 to Metal4 around them,
+   with antennas cured by layer jumps (``2_route.odb``, ``scratch.def``).
+#. ``scripts/def_splice.py`` puts the eleven nets' wiring into ``edit.def``
+   and compares every other net with ECO 1's final DEF.
+#. ``finish.tcl`` reads the spliced DEF whole and checks it with the detailed
+   router's rule check and ``check_antennas`` (``6_1_fill.odb``), and the flow
+   writes the final report and the merged GDS.
+
+::
+
+    ECO edit: 11 nets change their pins: _13711_ _13831_ _13834_ eco2_bit28 eco2_bit28_inverted eco2_bit29 eco2_bit29_inverted spare_g03_low_0 spare_g03_low_1 spare_g03_low_2 spare_g03_low_3
+    ECO route: 24636 nets held as 567566 fixed shapes, 11 to route
+    ECO splice: 11 changed nets routed, 0 other nets with other wires, 0 other new nets
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+The first form of the scratch session also saved its database with the held
+nets still special, which failed on a held patch narrower than a DEF path can
+carry. The held shapes are now taken off again before the database and DEF are
+written, since only the eleven nets' wiring leaves the session.
+
+The eleven nets' wiring grew from 326 um to 1,690 um. The select net runs
+from the TAP to the group and back (101 to 530 um), and two tie nets detour
+round the held wires (52 to 193 um and 55 to 214 um). Every other net keeps
+its wires, where ECO 1's routers had moved 126 neighbours on release 1.3.
+
+Frozen check and proof
+----------------------
+
+Sign-off's ``frozen`` check against ECO 1's final DEF keeps ports, pins, pin
+order, outline, clock tree, placement and base layers, and holds Via4 to
+TopMetal2 as well. It passes with:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Bound
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``
+     - 0 each
+     - 0
+   * - ``nets_rerouted``
+     - 11
+     - 11
+
+The first judged run of the check failed on Metal1 to Metal4, because
+``layers`` names the layers that must stay as they were, not those that may
+change. The configuration now names Via4 to TopMetal2, and the stage routes on
+Metal2 to Metal4 so that this holds by construction. ``equiv`` proves the
+final netlist against the synthesis of the doubly patched RTL (6 of 6 items).
+
+Timing of the changed paths
+---------------------------
+
+Slack into the two D pins, ``tck`` domain, layout tool's extraction, before
+(ECO 1's top) and after (ECO 2's top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (ns)
+     - After (ns)
+   * - setup, slow
+     - +7.201
+     - +6.424
+   * - setup, fast
+     - +7.676
+     - +7.375
+   * - hold, slow
+     - +0.441
+     - +0.950
+   * - hold, fast
+     - +0.154
+     - +0.355
+
+Not checked here
+----------------
+
+The whole sign-off run and the project's checks on ECO 2's top (netlist runs,
+flat timing, peak power, shift-hold scope, views with read-back, tap
+currents, trees and the stricter antenna deck) run in ``make signoff``, and
+their figures are in ``release_1.4.rst``.

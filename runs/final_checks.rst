@@ -228,6 +228,14 @@ Two additions to ``tools/equivalence.sh`` were needed:
    * - top, set B, the same change
      - not equivalent, suspect ``_26121_``
      - 127 s
+   * - top of the spare-cell base (release 1.4), first ``sg13g2_nand2_1`` made
+       ``sg13g2_nor2_1``
+     - undecided (exit 2), so the case no longer showed a failure
+     -
+   * - the same top, port buffer of ``vout_data[0]`` made an inverter (the
+       case as it now stands, ``make top-equiv-fault``)
+     - not equivalent (exit 1)
+     -
    * - partition, set B (``make part-equiv``)
      - equivalent
      - 14.2 s

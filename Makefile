@@ -39,7 +39,7 @@ signoff:
 	$(MAKE) top-final top-equiv spares-check-top spares-case eco1-source eco1-case-fails eco1-final
 	$(MAKE) eco2-source eco2-case-fails eco2-final
 	$(MAKE) -j 2 top-signoff eco1-signoff SIGNOFF_FLAGS=--record
-	$(MAKE) -j 2 eco2-signoff signoff-base-checks SIGNOFF_FLAGS=--record
+	$(MAKE) -j 3 eco2-signoff signoff-base-checks antenna-strict-eco2 SIGNOFF_FLAGS=--record
 	$(MAKE) eco2-checks
 
 signoff-base-checks:

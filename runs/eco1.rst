@@ -161,3 +161,62 @@ What failed on the way
 Not checked: the changed paths were not timed at the typical corner, and the
 stage's own figures (``after.txt``) come from the layout tool's extraction;
 sign-off's slack is in the release record.
+
+On the spare-cell base (release 1.4)
+------------------------------------
+
+The base layouts changed for release 1.4: spare groups at both levels, a
+partition whose timing views changed with them, and so a new synthesis of the
+top, and one routed repair of the top. ECO 1's stage ran unchanged in function
+on the new routed top, and its plan, counts and frozen bounds were taken again
+from the new database (``make eco1-plan``). The figures are from the working
+build of commit ``3bbb11e``; the release's own run is in ``release_1.4.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Spare-cell base
+   * - cells in the old cone, removed and kept
+     - 68, 63 and 5
+     - 63, 61 and 2
+   * - cells in the new cone (patched synthesis)
+     - 70
+     - 69
+   * - nets whose pins change (stage count)
+     - 99
+     - 96
+   * - nets that go with the old gates
+     - 55
+     - 53
+   * - existing nets that the routers moved aside
+     - 126
+     - 42
+   * - ``nets_rerouted`` (sign-off) and its bound
+     - 240, 280
+     - 187, 200
+   * - ``cells_added``, ``cells_removed`` and their bounds
+     - 70, 63 (80, 63)
+     - 69, 61 (79, 61)
+   * - ``cells_moved``, ``cells_resized``
+     - 0, 0
+     - 0, 0
+   * - changed paths, setup slow before and after (ns)
+     - +2.850, +1.522
+     - +2.796, +2.370
+   * - changed paths, hold fast before and after (ns)
+     - +0.264, +0.328
+     - +0.329, +0.361
+
+The counts differ because the top's synthesis differs. The partition's new
+timing views moved the top's netlist by 36 cells, and the suppression cone came
+out two gates smaller, with two kept inverters in place of five shared cells.
+The frozen exceptions are the new cone's 61 gate names, and the cell bounds
+follow the new counts. The net bound was set from the 96 nets whose pins
+change, the 53 that go with the old gates and about 40 neighbours, which the
+first judged run on this base (187) confirmed. The routers moved fewer
+neighbours in the new placement (42 against 126), and ``cells_moved`` is again
+0. The stage holds every existing cell, the spares included, while it places
+the new cone, and uses no spare. ``equiv`` (6 of 6)
+and ``frozen`` (7 of 7) pass in the working run.

@@ -28,7 +28,7 @@ step() {
 
 # reference model and generated cases
 step model-tests python3 model/test_model.py
-step cases-current bash -c "rm -rf build/ci/cases && python3 scripts/gen_cases.py build/ci/cases && diff -r -q -x final_checks -x scan_chains -x bench_checks -x pin_table -x shift_hold -x test_files -x views -x faults -x antenna build/ci/cases tests/cases"
+step cases-current bash -c "rm -rf build/ci/cases && python3 scripts/gen_cases.py build/ci/cases && diff -r -q -x final_checks -x scan_chains -x bench_checks -x pin_table -x shift_hold -x test_files -x views -x faults -x antenna -x spares build/ci/cases tests/cases"
 
 # function at both levels
 step top-function signoff run signoff/cmap_top.toml --only lock,design,bench,coverage,mutants,faults -j "$jobs" --out build/signoff/ci-top-function

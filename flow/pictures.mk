@@ -7,14 +7,14 @@ PICTURES := $(addprefix $(ROOT)/doc/images/,cmap_top_routed.png cmap_top_centre.
 pictures: $(PICTURES)
 
 $(ROOT)/doc/images/cmap_top_routed.png: $(TOP_BUILD)/final.gds $(ROOT)/flow/pictures/layout_picture.py
-	$(PICTURE_RUN) $< $@ --outline cmap_part --width 1200 --tile 30.24
+	$(PICTURE_RUN) $< $@ --outline cmap_part --width 1200 --tile 30.24 --spares $(TOP_BUILD)/final.def
 
 # the spine where it crosses the channel between the partition rows
 $(ROOT)/doc/images/cmap_top_centre.png: $(TOP_BUILD)/final.gds $(ROOT)/flow/pictures/layout_picture.py
 	$(PICTURE_RUN) $< $@ --outline cmap_part --width 1400 --tile 15.12 --area 1175 1145 1875 1505
 
 $(ROOT)/doc/images/cmap_part_routed.png: $(PART_BUILD)/final.gds $(ROOT)/flow/pictures/layout_picture.py
-	$(PICTURE_RUN) $< $@ --width 1200 --tile 15.12
+	$(PICTURE_RUN) $< $@ --width 1200 --tile 15.12 --spares $(PART_BUILD)/final.def
 
 # Pin table of the integration notes, from the final top. The DEF is no prerequisite,
 # because its rule would rebuild the top's layout.

@@ -12,6 +12,7 @@ parser.add_argument("--width", type=int, default=1200)
 parser.add_argument("--tile", type=float, default=30.24, help="density tile, um")
 parser.add_argument("--area", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"), help="window in um")
 parser.add_argument("--outline", action="append", default=[], help="cell drawn as an outline")
+parser.add_argument("--spares", help="final DEF whose spare groups are marked")
 args = parser.parse_args()
 
 layout = db.Layout()
@@ -69,6 +70,23 @@ missing = [name for name in args.outline if layout.cell(name) is None]
 if missing:
     sys.exit(f"{args.gds}: no cell {' '.join(missing)}")
 
+# spare groups from the DEF's placement, each marked by a box round its cells
+spares = layout.layer(1012, 0)
+groups = {}
+if args.spares:
+    import re
+    text = open(args.spares).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    for group, x, y in re.findall(r"\n\s*- spare_(g\d+)_\S+ \S+ \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", text):
+        point = db.Point(int(x) * 1000 // units, int(y) * 1000 // units)
+        groups[group] = groups.get(group, db.Box(point, point)) + db.Box(point, point)
+    if not groups:
+        sys.exit(f"{args.spares}: no spare groups")
+    margin = int(round(12.0 / layout.dbu))
+    for box in groups.values():
+        top.shapes(spares).insert(box.enlarged(margin, margin))
+counts["spare groups"] = len(groups)
+
 # density classes, one layer each
 bounds = [0.0, 0.2, 0.4, 0.6, 0.8]
 density = area / float(tile * tile)
@@ -111,6 +129,7 @@ show("1011/0", 0x000000, 0xf0f0f0, 1)
 show("189/4", 0x000000, 0xf0f0f0, 1, (0, 0))
 show("126/0", 0x20c4f0, 0x20c4f0, 0)
 show("134/0", 0xd0306e, 0xd0306e, 0)
+show("1012/0", 0xffa020, 0xffa020, 0)
 
 if args.area:
     window = db.DBox(*args.area)
@@ -119,4 +138,4 @@ else:
 height = int(round(args.width * window.height() / window.width()))
 view.save_image_with_options(args.png, args.width, height, 0, 1, 0, window, False)
 print(f"{args.png}: {args.width} x {height} px, {counts['cells']} cells, {counts['macros']} macros, "
-      f"{counts['outlines']} outlines, tile {args.tile} um")
+      f"{counts['outlines']} outlines, {counts['spare groups']} spare groups, tile {args.tile} um")

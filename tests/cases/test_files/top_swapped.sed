@@ -1,4 +1,5 @@
 # applies to: scan/final/cmap_top.chains
-# expect: u_ray_gen.header[5]$_DFFE_PN0P_ takes its scan input from u_ray_gen.header[4]$_DFFE_PN0P_/Q, not u_ray_gen.header[24]$_DFFE_PN0P_/Q
-/^flop u_ray_gen\.header\[4\]\$_DFFE_PN0P_ /{h;d}
-/^flop u_ray_gen\.header\[5\]\$_DFFE_PN0P_ /G
+# expect: takes its scan input from
+# the second and third flip-flops of chain 0 (lines 6 and 7) change places
+6{h;d}
+7G

@@ -628,11 +628,21 @@ TDO is compared in every cycle. Outside Shift-IR and Shift-DR it must read 0.
 ECOs and spare cells
 --------------------
 
+Both levels carry spare groups for changes in metal alone: 35 in each
+partition and 26 in the top's spine, placed on a staggered grid so that every
+standard cell lies within about 150 um of each kind (specification, section
+Spare cells). A group holds two ``inv_1``, two ``nand2_1``, two ``nor2_1``, an
+``a21oi_1``, an ``a22oi_1``, an ``o21ai_1``, an ``xor2_1``, a ``mux2_1``, a
+``buf_4``, a ``dfrbpq_1`` and four ``tielo`` cells. Their inputs are tied low,
+their outputs are open, and the flip-flop's clock is a sink of ``clk``'s tree.
+They are named ``spare_gNN_KIND_K``, fixed in place and marked dont_touch,
+and are in no scan chain. ``make spares-check`` measures them on each level's
+final DEF.
+
 ECO 1 was made on the routed top by a script (``flow/eco1/``), with new cells
-placed in free sites and only the changed nets routed again. The block carries
-no spare cells, so it cannot take a change in metal alone. A later change of
-logic needs new cells and therefore new base layers, as ECO 1 did. A spare-cell
-plan for such changes would place a few of each small gate (``nand2``,
-``nor2``, ``inv``, ``a21oi``, ``mux2``, ``buf``) and some scan flip-flops near
-the interpolator, router and control in the spine, inputs tied and marked
-dont_touch, after global placement and before the clock tree.
+placed in free sites and only the changed nets routed again, so it needed new
+base layers. ECO 2 (IDCODE version 2) was made in metal alone: the script
+(``flow/eco2/``) rewires two inverters and two ``nor2`` of group
+``spare_g03`` and routes the eleven changed nets on Metal2 to Metal4 with every
+other net held (``runs/eco2.rst``). A later change in the partitions would use
+their own groups and give new partition views.

@@ -1035,10 +1035,12 @@ points is then farther than p from one of them. With p = 145 um and the cells
 of a group within about 15 um of its point, every standard cell is within about
 150 um of each kind. The grid covers the core at the partition and the spine at
 the top. Points are clamped 20 um inside the region and pushed out of macros to
-their nearest edge. The grid's offset is the one of 16 trial offsets (quarter
-steps) that needs the fewest groups, and points that no standard-cell row needs
-are dropped. The stage fails if any row position is then farther than p from a
-point. Standard cells outside the spine at the top (port buffers and antenna
+their nearest edge. A row position that no point reaches gets a point of its
+own. The grid's offset is the one of 16 trial offsets (quarter steps) that
+needs the fewest groups, and points that no row position needs are dropped. The
+stage fails if a placed standard cell is farther than the reach from a group's
+point, and the spare check on the final DEF holds every kind to 160 um, which
+allows for the spread of a group's cells about its point. Standard cells outside the spine at the top (port buffers and antenna
 cells in the channels) are not served by the spine's groups.
 
 .. list-table::

@@ -113,15 +113,16 @@ Hand-over
    * - Item
      - Where
    * - GDS, LEF abstract, Liberty (slow, typical, fast), scan-inserted netlist,
-       SPEF per corner and a stand-alone SDC per mode, for both levels: the
-       ECO's top and release 1.2's partition
-     - ``make eco1-views``, into ``build/eco1/views`` (built, not committed;
-       ``doc/integration.rst``, section Views); ``make views`` builds release
-       1.2's
+       SPEF per corner and a stand-alone SDC per mode, for both levels: ECO 2's
+       top and the partition
+     - ``make eco2-views``, into ``build/eco2/views`` (built, not committed;
+       ``doc/integration.rst``, section Views); ``make views`` builds the
+       base's and ``make eco1-views`` ECO 1's
    * - chain definitions traced from the final netlists
      - ``scan/final/`` (``make test-files`` writes them again)
    * - TAP patterns: scan entry, scan exit and the BIST read-out
-     - ``patterns/`` (``scripts/tap_patterns.py``)
+     - ``patterns/release_1.4/`` for release 1.4 (IDCODE 0x2C3A0001, ECO 2's
+       generator), ``patterns/`` for the base (``scripts/tap_patterns.py``)
    * - integration notes: pins, supply taps, clocks, resets, modes, port
        budgets, scan and BIST
      - ``doc/integration.rst``, pins in ``doc/pins.rst``
@@ -137,7 +138,7 @@ Folders
    * - ``rtl/``
      - SystemVerilog of both levels
    * - ``eco/``
-     - the patch of ECO 1, which make applies to a copy
+     - the patches of ECO 1 and ECO 2, which make applies to copies
    * - ``tb/``, ``tests/cases/``
      - the testbenches, the netlist benches and the generated cases
    * - ``model/``

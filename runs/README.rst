@@ -459,3 +459,63 @@ paths, the diagnosis and the fix.
      - 0
      - 519,998
      - ``release_1.3.rst``
+   * - spares-1
+     - partition
+     - spare groups before the clock tree, routed and finished; spare check passes
+     - +0.844 (flow)
+     - 0
+     - +0.073 (fast, flow)
+     - 3
+     - 0
+     - 557,650
+     - ``spare_cells.rst``
+   * - top-spares-1
+     - top
+     - spare groups in the spine; sign-off slack FAIL, 11 endpoints on a ray-generator detour
+     - -0.202
+     - -0.719
+     - -
+     - 25,928
+     - 0
+     - -
+     - ``spare_cells.rst``
+   * - top-spares-2
+     - top
+     - the same with one routed repair (margin 0.3 ns); slack, electrical and clocks pass
+     - +0.211
+     - 0
+     - +0.070 (fast)
+     - 25,928
+     - 0
+     - 522,652
+     - ``spare_cells.rst``
+   * - eco1-stage-2
+     - top (ECO 1)
+     - ECO 1 on the spare-cell base; equiv and frozen pass, 187 nets rerouted
+     - +2.370 (changed paths)
+     - 0
+     - +0.361 (fast, changed paths)
+     - -
+     - 0
+     - -
+     - ``eco1.rst``
+   * - eco2-frozen-1
+     - top (ECO 2)
+     - ECO 2's frozen check FAIL on Metal1 to Metal4, which ``layers`` named as held
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - ``eco2.rst``
+   * - eco2-stage-1
+     - top (ECO 2)
+     - ECO 2 in metal alone, 11 nets rerouted and no other; equiv and frozen pass
+     - +6.424 (changed paths)
+     - 0
+     - +0.355 (fast, changed paths)
+     - -
+     - 0
+     - -
+     - ``eco2.rst``

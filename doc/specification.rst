@@ -779,12 +779,14 @@ named in its commit. The outlines are:
      - 1342.56 x 1296.54
      - 1,740,683
      - 1,720,643
-     - 66.9% (cells and macros, fill aside)
+     - 67.3% with the spare cells (cells and macros, fill aside); 66.9% in
+       release 1.3
    * - ``cmap_top``
      - 3049.92 x 2649.78
      - 8,081,730
      - 7,916,180
-     - 94.4% with the partitions (517,677 um2 of the top's cells)
+     - 94.4% with the partitions (517,677 um2 of the top's cells in release 1.3,
+       522,652 um2 with the spare cells)
 
 Release 1.1 had a 1339.68 x 1341.90 um partition (1,797,717 um2) and a
 3058.56 x 2740.50 um die (8,381,984 um2). The partition's final figure is that

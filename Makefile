@@ -31,15 +31,15 @@ model:
 	model/murphi/run.sh
 
 # every level to GDS and its whole sign-off run, partition first, then ECO 1 on the routed top and
-# ECO 2 on ECO 1's, with the figures recorded in runs/signoff.csv; outside CI. Two whole runs go
-# side by side at a time.
+# ECO 2 on ECO 1's, with the figures recorded in runs/signoff.csv; outside CI. The three whole
+# runs of the top go side by side.
 .PHONY: signoff signoff-base-checks
 signoff:
 	$(MAKE) part-final part-equiv part-signoff views-part spares-check-part SIGNOFF_FLAGS=--record
 	$(MAKE) top-final top-equiv spares-check-top spares-case eco1-source eco1-case-fails eco1-final
-	$(MAKE) eco2-source eco2-case-fails eco2-final
-	$(MAKE) -j 2 top-signoff eco1-signoff SIGNOFF_FLAGS=--record
-	$(MAKE) -j 3 eco2-signoff signoff-base-checks antenna-strict-eco2 SIGNOFF_FLAGS=--record
+	$(MAKE) eco2-source eco2-case-fails eco2-synth eco2-final
+	$(MAKE) -j 3 top-signoff eco1-signoff eco2-signoff SIGNOFF_FLAGS=--record
+	$(MAKE) -j 2 signoff-base-checks antenna-strict-eco2
 	$(MAKE) eco2-checks
 
 signoff-base-checks:

@@ -92,7 +92,7 @@ $(ECO2_TOP)/final.def: $(ECO2_TOP)/6_1_fill.odb $(TOP_PART_GDS)
 		$(PNR_RUN) flow/eco2/slack.tcl > $(ECO2_TOP)/after.log 2>&1 || { tail -20 $(ECO2_TOP)/after.log; exit 1; }
 	cat $(ECO2_TOP)/after.txt
 
-eco2-signoff: $(ECO2_TOP)/final.def
+eco2-signoff: $(ECO2_TOP)/final.def $(ECO2_BUILD)/synth.v
 	cd $(ROOT) && signoff run signoff/cmap_top_eco2.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF)/full
 
 # the project's checks on ECO 2's netlist, whose TAP patterns carry the new IDCODE

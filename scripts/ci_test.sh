@@ -59,7 +59,7 @@ step eco1-layout bash -c "make eco1-final && signoff run signoff/cmap_top_eco1.t
 # checks, then the metal-only stage on ECO 1's routed top with the proof and the frozen check
 step eco2-function bash -c "make eco2-source eco2-case-fails eco2-patterns-check && signoff run signoff/cmap_top_eco2.toml \
     --only lock,design,bench,coverage -j $jobs --out build/signoff/ci-eco2-function"
-step eco2-layout bash -c "make eco2-final && signoff run signoff/cmap_top_eco2.toml \
+step eco2-layout bash -c "make eco2-synth eco2-final && signoff run signoff/cmap_top_eco2.toml \
     --only equiv,frozen -j $jobs --out build/signoff/ci-eco2-layout"
 
 # final layouts against the floorplan, scan and spare-cell targets, and the checks on bad inputs

@@ -909,6 +909,14 @@ register outputs and 4 nets that lose loads), the 55 nets that go with the old
 gates, and the neighbours that the detailed router moves aside to make way,
 about 110 in a trial of the stage.
 
+From release 1.4 the stage runs on the spare-cell base, whose top comes from a
+new synthesis. The same query there gives 8 root nets, an old cone of 63 cells
+(61 removed, 2 repair inverters kept) and a new cone of 69 cells, with 96 nets
+whose pins change and 53 that go with the old gates. The bounds follow: at
+most 79 cells added, 61 removed and 200 nets rerouted, and none moved. The
+changed paths have +2.796 ns of setup slack at the slow corner and +0.329 ns
+of hold at the fast corner before the stage (``runs/eco1.rst``).
+
 Spare cells
 -----------
 

@@ -71,10 +71,14 @@ nets still special, which failed on a held patch narrower than a DEF path can
 carry. The held shapes are now taken off again before the database and DEF are
 written, since only the eleven nets' wiring leaves the session.
 
-The eleven nets' wiring grew from 326 um to 1,690 um. The select net runs
-from the TAP to the group and back (101 to 530 um), and two tie nets detour
-round the held wires (52 to 193 um and 55 to 214 um). Every other net keeps
-its wires, where ECO 1's routers had moved 126 neighbours on release 1.3.
+In the release's run (``release_1.4.rst``) the eleven nets' wiring grew from
+326 um to 1,880 um. The select net runs from the TAP to the group and back
+(101 to 611 um), and two tie nets detour round the held wires (52 to 324 um
+and 55 to 223 um). Every other net keeps its wires, where ECO 1's routers had
+moved 126 neighbours on release 1.3. The routes of the eleven nets are not
+repeatable from run to run: the working build's run of the same stage on the
+same edited DEF gave 1,690 um and other paths, while the release's run and a
+CI run agree. The counts (11 nets, no other) do not change.
 
 Frozen check and proof
 ----------------------
@@ -106,7 +110,8 @@ Timing of the changed paths
 ---------------------------
 
 Slack into the two D pins, ``tck`` domain, layout tool's extraction, before
-(ECO 1's top) and after (ECO 2's top):
+(ECO 1's top) and after (ECO 2's top, the release's run; the working build's
+run gave +6.424 ns and +0.355 ns):
 
 .. list-table::
    :header-rows: 1
@@ -116,16 +121,16 @@ Slack into the two D pins, ``tck`` domain, layout tool's extraction, before
      - After (ns)
    * - setup, slow
      - +7.201
-     - +6.424
+     - +6.383
    * - setup, fast
      - +7.676
-     - +7.375
+     - +7.358
    * - hold, slow
      - +0.441
-     - +0.950
+     - +0.948
    * - hold, fast
      - +0.154
-     - +0.355
+     - +0.352
 
 Not checked here
 ----------------

@@ -1162,9 +1162,13 @@ gates:
 - bit 28: ``nor2(inv(d28), s)``
 - bit 29: ``inv(nor2(d29, s))``
 
-Two inverters and two ``nor2`` gates do this, so one spare group serves. The
-stage takes the group with the smallest largest distance from the two
-registers and the select net's driver:
+Two inverters and two ``nor2`` gates do this. The select net already has 8
+loads, the library's fanout limit, so the two new loads go on a spare
+``buf_4`` driven from it (``eco2_select``), and the buffer also takes the
+select net's existing load nearest to it (``_28835_/C1``, an ``a221oi`` of
+another IDCODE bit), which leaves the select net at 8 and the buffer at 3.
+One spare group serves. The stage takes the group with the smallest largest
+distance from the two registers and the select net's driver:
 
 .. list-table::
    :header-rows: 1
@@ -1184,6 +1188,9 @@ registers and the select net's driver:
    * - ``spare_g03_inv_1``
      - bit 29's new D
      - 141.7
+   * - ``spare_g03_buf4_0``
+     - ``eco2_select``, the buffered select net
+     - 115.7
 
 Distances are routed (x plus y) from the spare's origin to the nearest of the
 registers and the driver. The largest from any of the three is 153.1 um.
@@ -1191,14 +1198,14 @@ registers and the driver. The largest from any of the three is 153.1 um.
 Nets whose pins change
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Eleven nets change their pins and are routed again: the two old D nets (each
+Twelve nets change their pins and are routed again: the two old D nets (each
 loses a register pin and gains a spare input), the capture-select net (gains
-two spare inputs), the four new nets between the spares and the registers
-(``eco2_bit28_inverted``, ``eco2_bit28``, ``eco2_bit29_inverted``,
-``eco2_bit29``), and the group's four tie nets, which lose the spare inputs.
-Every other net keeps its wires. The stage holds them as fixed special wires in
-a scratch session from the edited DEF, routes the eleven nets there, and
-splices their wiring into the edited DEF. An antenna fault on a new wire is
+the buffer's input and loses ``_28835_/C1``), the five new nets
+(``eco2_select``, ``eco2_bit28_inverted``, ``eco2_bit28``,
+``eco2_bit29_inverted``, ``eco2_bit29``), and the group's four tie nets, which
+lose the spare inputs. Every other net keeps its wires. The stage holds them as
+fixed special wires in a scratch session from the edited DEF, routes the
+twelve nets there, and splices their wiring into the edited DEF. An antenna fault on a new wire is
 mended by a jump to a higher layer, since a diode would change the base layers.
 
 Timing of the changed paths
@@ -1232,4 +1239,7 @@ The ECO's sign-off configuration keeps ports, pins, pin order, outline, clock
 tree, placement and base layers from ECO 1's final DEF, and lets only the
 metal and via layers change. ``cells_added``, ``cells_removed``,
 ``cells_moved`` and ``cells_resized`` are each 0. ``nets_rerouted`` is at most
-11, the nets whose pins change.
+12, the nets whose pins change. It was 11 in the first plan, which put the two
+new loads straight on the select net, and release 1.4's first run failed the
+select driver's fanout (10 against 8), so the buffer was added and the bound
+raised with that reason.

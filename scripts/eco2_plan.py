@@ -9,6 +9,7 @@ import sys
 
 CAPTURE_DR = 3
 INSTRUCTION_IDCODE = 1
+FANOUT = 8
 
 REGISTERS = {28: "u_tap.data_shift\\[28\\]$", 29: "u_tap.data_shift\\[29\\]$"}
 LEAVES = {
@@ -174,21 +175,32 @@ def main():
     anchors = [components[registers[28][0]][1:], components[registers[29][0]][1:], components[drivers[select][0]][1:]]
     groups = {}
     for instance, (master, x, y) in components.items():
-        match = re.match(r"spare_(g\d+)_(inv|nor2)_(\d+)$", instance)
+        match = re.match(r"spare_(g\d+)_(inv|nor2|buf4)_(\d+)$", instance)
         if match:
             groups.setdefault(match.group(1), {})[f"{match.group(2)}_{match.group(3)}"] = (instance, x, y)
-    complete = {group: cells for group, cells in groups.items()
-                if {"inv_0", "inv_1", "nor2_0", "nor2_1"} <= set(cells)}
+    # the select net takes two more loads; past the library's fanout of 8 a spare buffer takes
+    # them and the nearest existing loads over, so that the select net stays at 8
+    select_loads = [(instance, pin) for instance, pin in nets[select]
+                    if instance != "PIN" and pin not in OUTPUT_PINS and (instance, pin) != drivers[select]]
+    buffered = len(select_loads) + 2 > FANOUT
+    moved_count = max(0, len(select_loads) + 1 - FANOUT) if buffered else 0
+    roles = ["inv_0", "inv_1", "nor2_0", "nor2_1"] + (["buf4_0"] if buffered else [])
+    complete = {group: {role: cells[role] for role in roles} for group, cells in groups.items()
+                if set(roles) <= set(cells)}
     if not complete:
-        fail("no spare group with two inverters and two NOR gates")
+        fail(f"no spare group with {' '.join(roles)}")
 
     def distance(cells):
         return max(abs(cx - ax) + abs(cy - ay) for _, cx, cy in cells.values() for ax, ay in anchors)
 
     group = min(complete, key=lambda name: (distance(complete[name]), name))
     cells = complete[group]
+    moved = []
+    if buffered:
+        _, bx, by = cells["buf4_0"]
+        moved = sorted(select_loads, key=lambda load: (abs(components[load[0]][1] - bx) + abs(components[load[0]][2] - by), load))[:moved_count]
     spare_nets = {}
-    for role in ("inv_0", "inv_1", "nor2_0", "nor2_1"):
+    for role in roles:
         instance = cells[role][0]
         spare_nets[role] = sorted({net for pin, net in instance_pins.get(instance, {}).items() if pin not in OUTPUT_PINS})
 
@@ -197,13 +209,17 @@ def main():
             driver = drivers.get(net, ("PIN", "?"))
             print(f"register {bit} {instance} d_net {net} driver {driver[0]}/{driver[1]} {components.get(driver[0], ('port',))[0]}", file=report)
         driver = drivers[select]
-        print(f"select {select} driver {driver[0]}/{driver[1]} {components[driver[0]][0]}", file=report)
+        print(f"select {select} driver {driver[0]}/{driver[1]} {components[driver[0]][0]} loads {len(select_loads)}", file=report)
+        for instance, pin in moved:
+            print(f"moved {instance} {pin} {components[instance][0]}", file=report)
         print(f"group spare_{group} distance {distance(cells):.1f}", file=report)
         for role, (instance, x, y) in sorted(cells.items()):
             near = min(abs(x - ax) + abs(y - ay) for ax, ay in anchors)
             print(f"spare {role} {instance} {x:.2f} {y:.2f} nearest {near:.1f} ties {' '.join(spare_nets[role])}", file=report)
         ties = sorted({net for role in spare_nets for net in spare_nets[role]})
         changed = [registers[28][1], registers[29][1], select] + ties + ["eco2_bit28_inverted", "eco2_bit28", "eco2_bit29_inverted", "eco2_bit29"]
+        if buffered:
+            changed.append("eco2_select")
         print(f"changed {len(changed)} {' '.join(changed)}", file=report)
     print(open(arguments.output).read(), end="")
 

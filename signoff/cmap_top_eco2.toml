@@ -35,8 +35,8 @@ figure = "cells_resized"
 max = 0
 
 [[goal]]
-figure = "nets_rerouted"       # the plan's eleven nets whose pins change, and no other
-max = 11
+figure = "nets_rerouted"       # the plan's nets whose pins change and no other: 11 at first, 12 once the
+max = 12                       # release run failed the select net's fanout (10 of 8) and a spare buffer took two of its loads
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -7,6 +7,7 @@ set out $::env(CMAP_OUT)
 # plan
 set registers {}
 set spares {}
+set moved_loads {}
 set channel [open $::env(CMAP_PLAN)]
 while {[gets $channel line] >= 0} {
   switch -- [lindex $line 0] {
@@ -19,10 +20,13 @@ while {[gets $channel line] >= 0} {
     spare {
       dict set spares [lindex $line 1] [lindex $line 2]
     }
+    moved {
+      lappend moved_loads [list [lindex $line 1] [lindex $line 2]]
+    }
   }
 }
 close $channel
-if {[dict size $registers] != 2 || [dict size $spares] != 4 || ![info exists select_name]} {
+if {[dict size $registers] != 2 || [dict size $spares] < 4 || ![info exists select_name]} {
   error "ECO edit: the plan names [dict size $registers] registers, [dict size $spares] spares and [info exists select_name] select nets"
 }
 
@@ -43,10 +47,15 @@ set inverter_28 [find Inst [dict get $spares inv_0]]
 set nor_28 [find Inst [dict get $spares nor2_0]]
 set nor_29 [find Inst [dict get $spares nor2_1]]
 set inverter_29 [find Inst [dict get $spares inv_1]]
+set used [list $inverter_28 $nor_28 $nor_29 $inverter_29]
+if {[dict exists $spares buf4_0]} {
+  set buffer [find Inst [dict get $spares buf4_0]]
+  lappend used $buffer
+}
 
 # the spares' inputs leave their ties; each tie net that loses a pin is a changed net
 set changed [dict create]
-foreach inst [list $inverter_28 $nor_28 $nor_29 $inverter_29] {
+foreach inst $used {
   if {[$inst getPlacementStatus] ne "LOCKED" && [$inst getPlacementStatus] ne "FIRM"} {
     error "ECO edit: [$inst getName] is not a fixed spare"
   }
@@ -65,35 +74,52 @@ foreach inst [list $inverter_28 $nor_28 $nor_29 $inverter_29] {
 }
 
 # new nets from the spares' outputs
-proc new_net {name driver} {
+proc new_net {name driver {pin Y}} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType SIGNAL
-  [$driver findITerm Y] connect $net
+  [$driver findITerm $pin] connect $net
   return $net
+}
+
+# The select net is at the library's fanout of 8, so a spare buffer takes the two new loads
+# and as many of its nearest loads as keep both nets within it.
+set select_load $select
+if {[info exists buffer]} {
+  [$buffer findITerm A] connect $select
+  set select_load [new_net eco2_select $buffer X]
+  foreach load $moved_loads {
+    lassign $load inst_name pin_name
+    set pin [[find Inst $inst_name] findITerm $pin_name]
+    if {[$pin getNet] ne $select} {
+      error "ECO edit: $inst_name/$pin_name is not on the select net"
+    }
+    $pin disconnect
+    $pin connect $select_load
+  }
 }
 
 # bit 28: D = old & !select
 [$inverter_28 findITerm A] connect $old_28
 set bit_28_inverted [new_net eco2_bit28_inverted $inverter_28]
 [$nor_28 findITerm A] connect $bit_28_inverted
-[$nor_28 findITerm B] connect $select
+[$nor_28 findITerm B] connect $select_load
 set bit_28 [new_net eco2_bit28 $nor_28]
 [$register_28 findITerm D] disconnect
 [$register_28 findITerm D] connect $bit_28
 
 # bit 29: D = old | select
 [$nor_29 findITerm A] connect $old_29
-[$nor_29 findITerm B] connect $select
+[$nor_29 findITerm B] connect $select_load
 set bit_29_inverted [new_net eco2_bit29_inverted $nor_29]
 [$inverter_29 findITerm A] connect $bit_29_inverted
 set bit_29 [new_net eco2_bit29 $inverter_29]
 [$register_29 findITerm D] disconnect
 [$register_29 findITerm D] connect $bit_29
 
-foreach net [list $old_28 $old_29 $select $bit_28_inverted $bit_28 $bit_29_inverted $bit_29] {
+foreach net [list $old_28 $old_29 $select $select_load $bit_28_inverted $bit_28 $bit_29_inverted $bit_29] {
   dict set changed [$net getName] $net
 }
-foreach inst [list $inverter_28 $nor_28 $nor_29 $inverter_29] {
+foreach inst $used {
   $inst setDoNotTouch 1
 }
 
@@ -104,7 +130,7 @@ dict for {name net} $changed {
   }
 }
 set channel [open $out/changes.txt w]
-foreach inst [list $inverter_28 $nor_28 $nor_29 $inverter_29 $register_28 $register_29] {
+foreach inst [concat $used [list $register_28 $register_29]] {
   lassign [$inst getLocation] x y
   set kind [expr {[string match spare_* [$inst getName]] ? "rewired" : "register"}]
   puts $channel [format "%s %s %s %.2f %.2f" $kind [$inst getName] [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]

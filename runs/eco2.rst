@@ -3,11 +3,11 @@ ECO 2: IDCODE version 2
 
 ECO 2 sets IDCODE's version field to 2, so that IDCODE reads ``0x2C3A0001``
 from release 1.4 on. It is made on ECO 1's routed top of the spare-cell base
-by rewiring four cells of one spare group, in the metal and via layers alone
+by rewiring five cells of one spare group, in the metal and via layers alone
 (specification, section ECO 2). The figures below come from ``make eco2-final``
-on the base and ECO 1 of commit ``c1628d2`` and later, run in the working
-build, with the sign-off checks named in each section. The release's own run is
-in ``release_1.4.rst``.
+at commit ``3438fae``, run in the build folder of release 1.4's ``make signoff``
+(whose base and ECO 1 are those of ``f8d1b3a``), with the sign-off checks named
+in each section, unless a section names another run (``release_1.4.rst``).
 
 Patch and case
 --------------
@@ -38,21 +38,21 @@ from a ``nand2``) and ``[29]`` (``_13834_``, from an ``o21ai``), and the
 capture-select net ``_13711_`` (a ``nor2b``) as the nearest net in bit 28's
 fan-in whose function over the TAP state and instruction registers is
 Capture-DR with IDCODE. Group ``spare_g03`` lies 115 to 142 um from the nearest
-of the three, 153 um from the farthest.
+of the three, 153 um from the farthest. The select net has 8 loads.
 
 Stage
 -----
 
 The stage (``flow/eco2/``) works in four steps, each saving its result:
 
-#. ``edit.tcl`` on ECO 1's final database: the four spares' inputs leave their
-   tie nets, the spares are joined as planned, and the eleven nets whose pins
+#. ``edit.tcl`` on ECO 1's final database: the spares' inputs leave their
+   tie nets, the spares are joined as planned, and the nets whose pins
    change lose their wires (``1_edit.odb``, ``edit.def``).
 #. ``route.tcl`` in a scratch session from ``edit.def``: every other net
    becomes a special net whose segments and vias are fixed shapes, and global
-   and detailed routing reach the eleven nets on Metal2 to Metal4 around them,
+   and detailed routing reach the changed nets on Metal2 to Metal4 around them,
    with antennas cured by layer jumps (``2_route.odb``, ``scratch.def``).
-#. ``scripts/def_splice.py`` puts the eleven nets' wiring into ``edit.def``
+#. ``scripts/def_splice.py`` puts the changed nets' wiring into ``edit.def``
    and compares every other net with ECO 1's final DEF.
 #. ``finish.tcl`` reads the spliced DEF whole and checks it with the detailed
    router's rule check and ``check_antennas`` (``6_1_fill.odb``), and the flow
@@ -60,25 +60,42 @@ The stage (``flow/eco2/``) works in four steps, each saving its result:
 
 ::
 
-    ECO edit: 11 nets change their pins: _13711_ _13831_ _13834_ eco2_bit28 eco2_bit28_inverted eco2_bit29 eco2_bit29_inverted spare_g03_low_0 spare_g03_low_1 spare_g03_low_2 spare_g03_low_3
-    ECO route: 24636 nets held as 567566 fixed shapes, 11 to route
-    ECO splice: 11 changed nets routed, 0 other nets with other wires, 0 other new nets
+    ECO edit: 12 nets change their pins: _13711_ _13831_ _13834_ eco2_bit28 eco2_bit28_inverted eco2_bit29 eco2_bit29_inverted eco2_select spare_g03_low_0 spare_g03_low_1 spare_g03_low_2 spare_g03_low_3
+    ECO route: 24636 nets held as 567566 fixed shapes, 12 to route
+    ECO splice: 12 changed nets routed, 0 other nets with other wires, 0 other new nets
     [INFO DRT-0199]   Number of violations = 0.
     [INFO ANT-0002] Found 0 net violations.
 
 The first form of the scratch session also saved its database with the held
 nets still special, which failed on a held patch narrower than a DEF path can
 carry. The held shapes are now taken off again before the database and DEF are
-written, since only the eleven nets' wiring leaves the session.
+written, since only the changed nets' wiring leaves the session.
 
-In the release's run (``release_1.4.rst``) the eleven nets' wiring grew from
-326 um to 1,880 um. The select net runs from the TAP to the group and back
-(101 to 611 um), and two tie nets detour round the held wires (52 to 324 um
-and 55 to 223 um). Every other net keeps its wires, where ECO 1's routers had
-moved 126 neighbours on release 1.3. The routes of the eleven nets are not
-repeatable from run to run: the working build's run of the same stage on the
-same edited DEF gave 1,690 um and other paths, while the release's run and a
-CI run agree. The counts (11 nets, no other) do not change.
+In the stage as committed (the fixed plan below, run in the release's build
+folder after ``make signoff`` stopped) the twelve nets' wiring grew from
+326 um to 2,639 um. The select net now runs from the TAP to the group's buffer
+and on to its other loads (101 to 571 um), the buffered select net runs from
+the group back to ``_28835_`` (633 um), and the tie nets detour round the held
+wires (136 to 234 um each). Every other net keeps its wires, where ECO 1's
+routers had moved 126 neighbours on release 1.3. The routes of the changed
+nets are not repeatable from run to run: two runs of the first plan on the
+same edited DEF gave 1,690 and 1,880 um. The counts do not change.
+
+Fanout of the select net
+------------------------
+
+The first plan put the two ``nor2`` inputs straight on the capture-select net.
+Release 1.4's ``make signoff`` then failed ECO 2's whole run on
+``electrical`` alone, in every mode and corner::
+
+    fail fanout/func/slow_1p08V_125C: 1 pins over; worst _28723_/Y 10 (at most 8)
+
+The select net already had 8 loads, the library's limit. The plan now counts
+them, and past the limit a spare ``buf_4`` of the same group takes the two new
+loads and the select net's nearest existing load (``_28835_/C1``), so the
+select net stays at 8 and the buffer drives 3. The stage then changes 12 nets
+(``eco2_select`` is new), and the ``nets_rerouted`` bound went from 11 to 12
+with that reason. No cell is added: the buffer is a spare.
 
 Frozen check and proof
 ----------------------
@@ -97,8 +114,8 @@ TopMetal2 as well. It passes with:
      - 0 each
      - 0
    * - ``nets_rerouted``
-     - 11
-     - 11
+     - 12
+     - 12 (11 in the first plan)
 
 The first judged run of the check failed on Metal1 to Metal4, because
 ``layers`` names the layers that must stay as they were, not those that may
@@ -110,8 +127,7 @@ Timing of the changed paths
 ---------------------------
 
 Slack into the two D pins, ``tck`` domain, layout tool's extraction, before
-(ECO 1's top) and after (ECO 2's top, the release's run; the working build's
-run gave +6.424 ns and +0.355 ns):
+(ECO 1's top) and after (ECO 2's top, the stage as committed):
 
 .. list-table::
    :header-rows: 1
@@ -121,16 +137,16 @@ run gave +6.424 ns and +0.355 ns):
      - After (ns)
    * - setup, slow
      - +7.201
-     - +6.383
+     - +6.423
    * - setup, fast
      - +7.676
-     - +7.358
+     - +7.368
    * - hold, slow
      - +0.441
-     - +0.948
+     - +0.953
    * - hold, fast
      - +0.154
-     - +0.352
+     - +0.354
 
 Not checked here
 ----------------

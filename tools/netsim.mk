@@ -4,6 +4,7 @@ NETSIM_TOP_NETLIST ?= $(BUILD)/cmap_top/orfs/results/ihp-sg13g2/cmap_top/base/6_
 NETSIM_PART_NETLIST ?= $(BUILD)/cmap_part/orfs/results/ihp-sg13g2/cmap_part/base/6_final.v
 NETSIM_CHAINS ?= $(ROOT)/scan/final
 NETSIM_PATTERNS ?= $(ROOT)/patterns
+NETSIM_PATTERN_GENERATOR ?= $(ROOT)/scripts/tap_patterns.py
 NETSIM_FAULT ?= 6:1c3:52
 NETSIM_FAULT_VALUE ?= 0
 NETSIM_FAULT_WORDS = $(subst :, ,$(NETSIM_FAULT))
@@ -55,7 +56,7 @@ netlist-shift:
 # the run with a stuck-at cell replays a pattern that expects exactly that failure
 netlist-bist:
 	$(call netsim-prepare,$@,netlist_bist_tb)
-	python3 $(ROOT)/scripts/tap_patterns.py $(NETSIM_BUILD)/$@ --fault $(NETSIM_FAULT)
+	python3 $(NETSIM_PATTERN_GENERATOR) $(NETSIM_BUILD)/$@ --fault $(NETSIM_FAULT)
 	$(call netsim-run,$@,netlist_bist_tb,+patterns=$(NETSIM_PATTERNS) +fault_pattern=bist_fault.pat \
 		+fault_macro=$(word 1,$(NETSIM_FAULT_WORDS)) +fault_address=$(word 2,$(NETSIM_FAULT_WORDS)) \
 		+fault_bit=$(word 3,$(NETSIM_FAULT_WORDS)) +fault_value=$(NETSIM_FAULT_VALUE))

@@ -100,7 +100,8 @@ ECO2_FLAT := $(ECO2_BUILD)/flat
 
 .PHONY: eco2-signoff eco2-netlist-sim eco2-test-files eco2-flat-timing eco2-peak-power eco2-shift-hold eco2-views eco2-checks
 eco2-netlist-sim: $(ECO2_TOP)/final.def $(ECO2_SOURCE)/design.json
-	$(MAKE) netlist-sim NETSIM_BUILD=$(ECO2_BUILD)/netsim NETSIM_TOP_NETLIST=$(ECO2_NETLIST) NETSIM_PATTERNS=$(ECO2_SOURCE)/patterns
+	$(MAKE) netlist-sim NETSIM_BUILD=$(ECO2_BUILD)/netsim NETSIM_TOP_NETLIST=$(ECO2_NETLIST) NETSIM_PATTERNS=$(ECO2_SOURCE)/patterns \
+		NETSIM_PATTERN_GENERATOR=$(ECO2_SOURCE)/scripts/tap_patterns.py
 
 eco2-test-files: $(ECO2_TOP)/final.def
 	$(MAKE) test-files-check TEST_TOP_NETLIST=$(ECO2_NETLIST) TEST_FILES_BUILD=$(ECO2_BUILD)/test_files

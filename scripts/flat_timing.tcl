@@ -22,7 +22,8 @@ set report [open $::env(CMAP_REPORT).new w]
 puts $report "session $::env(CMAP_MODE) $::env(CMAP_CORNER)"
 
 # parasitics
-# A driver whose net has no load has no wire either, so it is counted apart.
+# A driver whose net has no load has no wire either, so it is counted apart, as is an open
+# output with no net at all (the spare cells').
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
@@ -32,8 +33,8 @@ set unloaded 0
 regexp {Found \d+ unannotated drivers\.(.*?)Found \d+ partially} $text -> listed
 foreach name $listed {
   set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
-      && [llength [get_ports -quiet -of_objects $net]] == 0} {
+  if {$net eq "" || ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+      && [llength [get_ports -quiet -of_objects $net]] == 0)} {
     incr unloaded
     puts $report "unloaded_driver $name"
   }

@@ -519,3 +519,43 @@ paths, the diagnosis and the fix.
      - 0
      - -
      - ``eco2.rst``
+   * - part-signoff-8, part-release-5
+     - partition
+     - whole and release runs within release 1.4's make signoff, SIGNOFF PASS (29 and 30)
+     - +0.759
+     - 0
+     - +0.064 (fast)
+     - 3
+     - 0
+     - 557,650
+     - ``release_1.4.rst``
+   * - top-signoff-8, eco1-signoff-2
+     - top, top (ECO 1)
+     - whole runs within release 1.4's make signoff, SIGNOFF PASS (31 and 32)
+     - +0.211
+     - 0
+     - +0.070 (fast)
+     - 25,928
+     - 0
+     - 522,652 and 522,700
+     - ``release_1.4.rst``
+   * - eco2-signoff-1
+     - top (ECO 2)
+     - whole run within release 1.4's make signoff, SIGNOFF FAIL on the select net's fanout (10 of 8); make signoff stopped
+     - +0.211
+     - 0
+     - +0.070 (fast)
+     - -
+     - 0
+     - 522,700
+     - ``release_1.4.rst``
+   * - eco2-signoff-2, eco2-release-1
+     - top (ECO 2)
+     - the buffered plan, whole and release runs in the same folder, SIGNOFF PASS (32 and 33)
+     - +0.211
+     - 0
+     - +0.070 (fast)
+     - -
+     - 0
+     - 522,700
+     - ``release_1.4.rst``

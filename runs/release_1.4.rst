@@ -99,7 +99,8 @@ The project's checks that ``make signoff`` had not reached were then run in
 the same folder with their make targets: the base's hand-off views and
 read-back, flat timing, peak power and shift-hold scope, ECO 1's checks, and
 ECO 2's netlist runs, IDCODE replay and its failing case on ECO 1's netlist,
-test files, trees and stricter antenna deck. Flat timing first failed on the
+test files, trees and stricter antenna deck, and ECO 2's flat timing. Flat
+timing first failed on the
 spare cells' 2,158 open outputs, which it counted as drivers without
 parasitics. Commit ``135eb25`` counts an output with no net as unloaded, and
 the run then passed. ECO 2's netlist BIST run first replayed a fault pattern
@@ -195,5 +196,11 @@ What failed or went unchecked
 - The worst ``clk`` arrival (2.63 ns) meets the bar of 2.9 ns and misses the
   aim of 2.6 ns; 139,328 placed cells without the spares miss the aim of
   126,000.
+- ECO 2's peak-power run failed: the power simulation reads the base bench,
+  whose expected IDCODE is 1, so the BIST run on ECO 2's netlist ended with
+  two IDCODE errors (``make eco2-peak-power``). ECO 2's flat timing passed
+  (+0.206 ns, +0.070 ns), but its shift-hold scope, hand-off views with
+  read-back and tap currents were not run, since that make stopped there. The
+  base's and ECO 1's versions of these checks passed.
 - DRC density was not checked at the top. The equivalence checker was not run
   on ECO 2's netlist.

@@ -112,7 +112,8 @@ eco2-flat-timing:
 eco2-peak-power:
 	$(MAKE) peak-power FLAT_BUILD=$(ECO2_FLAT) FLAT_TOP_RUN=$(ECO2_SIGNOFF)/full \
 		POWER_PLUSARGS=+cases=$(patsubst $(ROOT)/%,%,$(ECO2_SOURCE))/tests/cases \
-		POWER_DESIGN=$(patsubst $(ROOT)/%,%,$(ECO2_SOURCE))/design.json POWER_TOP_CONFIG=signoff/cmap_top_eco2.toml
+		POWER_DESIGN=$(patsubst $(ROOT)/%,%,$(ECO2_SOURCE))/design.json POWER_TOP_CONFIG=signoff/cmap_top_eco2.toml \
+		POWER_TB=$(patsubst $(ROOT)/%,%,$(ECO2_SOURCE))/tb
 
 eco2-shift-hold:
 	$(MAKE) shift-hold shift-hold-case SHIFT_HOLD_BUILD=$(ECO2_BUILD)/shift-hold SHIFT_HOLD_TOP_RUN=$(ECO2_SIGNOFF)/full

@@ -9,10 +9,12 @@ $(POWER_BUILD)/%: TOOL_THREADS := $(FLAT_THREADS)
 # the bench on the routed netlists of both levels, with the SRAM model and the kit's cell models
 KIT_CELL_MODELS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-POWER_SIM_FILES = tb/cmap_tb_pkg.sv tb/cmap_sram_model.sv $(KIT_CELL_MODELS) \
-	$(FLAT_INPUTS)/part/layout/final.v $(FLAT_INPUTS)/top/layout/final.v tb/cmap_tb.sv scripts/power_window.sv
-POWER_SIM_INPUTS = $(FLAT_INPUTS)/sources.txt $(addprefix $(ROOT)/,tb/cmap_tb_pkg.sv tb/cmap_sram_model.sv tb/cmap_tb.sv \
-	scripts/power_window.sv) $(wildcard $(ROOT)/tests/cases/*)
+# POWER_TB names the bench's folder: an ECO whose patch changes the bench passes its copy's
+POWER_TB ?= tb
+POWER_SIM_FILES = $(POWER_TB)/cmap_tb_pkg.sv tb/cmap_sram_model.sv $(KIT_CELL_MODELS) \
+	$(FLAT_INPUTS)/part/layout/final.v $(FLAT_INPUTS)/top/layout/final.v $(POWER_TB)/cmap_tb.sv scripts/power_window.sv
+POWER_SIM_INPUTS = $(FLAT_INPUTS)/sources.txt $(addprefix $(ROOT)/,$(POWER_TB)/cmap_tb_pkg.sv tb/cmap_sram_model.sv \
+	$(POWER_TB)/cmap_tb.sv scripts/power_window.sv) $(wildcard $(ROOT)/tests/cases/*)
 
 POWER_SPANS := $(POWER_RUNS) $(POWER_RUNS:%=%_busy)
 

@@ -140,7 +140,7 @@ eco2-trees: $(ECO2_TOP)/final.def
 eco2-checks: eco2-patterns-check eco2-netlist-sim eco2-netlist-idcode eco2-netlist-idcode-fails eco2-test-files eco2-flat-timing \
 	eco2-peak-power eco2-shift-hold eco2-views eco2-tap-current eco2-trees antenna-strict-eco2
 
-# the routed top, and a close-up of the four rewired spares and the registers they serve
+# the routed top, and a close-up of the five rewired spares and the registers they serve
 .PHONY: eco2-pictures
 eco2-pictures: $(ECO2_TOP)/final.def
 	$(PYTHON_EXE) $(ROOT)/flow/pictures/eco_closeup.py $(ECO2_TOP)/final.gds $(ECO2_TOP)/changes.txt \

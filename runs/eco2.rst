@@ -78,8 +78,12 @@ and on to its other loads (101 to 571 um), the buffered select net runs from
 the group back to ``_28835_`` (633 um), and the tie nets detour round the held
 wires (136 to 234 um each). Every other net keeps its wires, where ECO 1's
 routers had moved 126 neighbours on release 1.3. The routes of the changed
-nets are not repeatable from run to run: two runs of the first plan on the
-same edited DEF gave 1,690 and 1,880 um. The counts do not change.
+nets were not repeatable with the first plan: two runs of it on the same
+edited DEF gave 1,690 and 1,880 um, for a cause that was not found. The fixed
+plan's stage ran in two build folders from clean checkouts (the first attempt
+at release 1.4 after its fix, and release 1.4's ``make signoff`` at
+``1aadea7``), and both wrote the same final DEF (SHA-256 ``da737be8b696``,
+first 12 digits). The counts do not change.
 
 Fanout of the select net
 ------------------------

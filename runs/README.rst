@@ -559,3 +559,23 @@ paths, the diagnosis and the fix.
      - 0
      - 522,700
      - ``release_1.4.rst``
+   * - part-signoff-9, part-release-6
+     - partition
+     - release 1.4's make signoff at 1aadea7, whole and release runs, SIGNOFF PASS (29 and 30)
+     - +0.759
+     - 0
+     - +0.064 (fast)
+     - -
+     - 0
+     - 557,650
+     - ``release_1.4.rst``
+   * - top-signoff-9, eco1-signoff-3, eco2-signoff-3, eco2-release-2
+     - top, top (ECO 1), top (ECO 2)
+     - release 1.4's make signoff at 1aadea7, whole runs SIGNOFF PASS (31, 32, 32), ECO 2's release run SIGNOFF PASS (33)
+     - +0.211
+     - 0
+     - +0.070 (fast)
+     - -
+     - 0
+     - 522,652 and 522,700
+     - ``release_1.4.rst``

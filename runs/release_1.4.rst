@@ -1,14 +1,109 @@
 Release 1.4
 ===========
 
-Release 1.4 is to be the spare-cell base (``spare_cells.rst``) with ECO 1 made
+Release 1.4 is the spare-cell base (``spare_cells.rst``) with ECO 1 made
 again on it (``eco1.rst``) and ECO 2, which sets IDCODE to ``0x2C3A0001`` in
-metal alone (``eco2.rst``). It is not signed off: its one uninterrupted
-``make signoff`` failed on ECO 2's whole run, and the fix was checked
-afterwards in the same build folder, not by a new uninterrupted run.
+metal alone (``eco2.rst``). It is built from commit ``1aadea7`` in one
+uninterrupted ``make signoff`` from a clean checkout, whose four whole runs
+give SIGNOFF PASS; the release runs of the partition and of ECO 2's top give
+SIGNOFF PASS, and ``signoff lock`` passes. Release 1.4 is signed off. A first
+attempt at ``f8d1b3a`` had stopped at ECO 2's whole run (below).
 
-The run
--------
+The release run
+---------------
+
+``make signoff`` ran at commit ``1aadea7`` in a clean clone with ``build/``
+linked to an empty folder and the locked limits beside it, on 2026-12-24 from
+10:43 to 13:52 UTC. It rebuilt both levels, ran the partition's whole run with
+``--record``, its views and spare check, built the top, proved it equal to its
+RTL, ran the spare check and its bad-input cases, made ECO 1's copy, failing
+case and stage, and ECO 2's copy, failing case, synthesis and stage. The three
+whole runs of the top went side by side with ``--record``. Then came the
+base's hand-off views with read-back, flat timing, peak power, shift-hold
+scope and its case, ECO 1's checks, the stricter antenna deck on ECO 2's
+merged GDS, and ECO 2's checks (TAP patterns, netlist runs, IDCODE replay and
+its failing case on ECO 1's netlist, test files, flat timing, peak power,
+shift-hold scope, hand-off views with read-back, tap currents and trees). The
+partition's release run started once the partition's stage was done, and ECO
+2's once the three whole runs were done; both ran beside ``make signoff`` in
+the same build folder, each with its own output folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Verdict
+     - Duration
+   * - make signoff
+     - ``make signoff`` at ``1aadea7``
+     - exit 0
+     - 189 min
+   * - part-signoff-9
+     - the partition's whole run, within ``make signoff``
+     - ``SIGNOFF PASS cmap_part: 29 passed``
+     - ended 53 min after ``make signoff`` started
+   * - part-release-6
+     - ``signoff run signoff/cmap_part.toml --release``
+     - ``SIGNOFF PASS cmap_part: 30 passed`` (the record check included)
+     - 23 min
+   * - top-signoff-9
+     - the base top's whole run, within ``make signoff``
+     - ``SIGNOFF PASS cmap_top: 31 passed``
+     - about 61 min, beside the two ECOs' runs
+   * - eco1-signoff-3
+     - ECO 1's whole run, within ``make signoff``
+     - ``SIGNOFF PASS cmap_top_eco1: 32 passed``, ``frozen`` with
+       ``cells_moved`` at 0
+     - about 61 min
+   * - eco2-signoff-3
+     - ECO 2's whole run, within ``make signoff``
+     - ``SIGNOFF PASS cmap_top_eco2: 32 passed``, ``frozen`` with
+       ``base_layers`` held and every cell figure at 0
+     - about 62 min
+   * - eco2-release-2
+     - ``signoff run signoff/cmap_top_eco2.toml --release``
+     - ``SIGNOFF PASS cmap_top_eco2: 33 passed`` (the record check included)
+     - 45 min
+   * - lock
+     - ``signoff lock`` after the runs
+     - ``LOCK PASS``: 0 of 40 locked files missing or changed
+     - seconds
+
+The ``--record`` runs rewrote ``runs/signoff.csv`` with the same content that
+it already held (eco2-signoff-2's figures and those of the first attempt's
+runs), so no recorded figure changed. The final DEFs equal those of the first
+attempt's build folder: partition ``089eae1a234b``, top ``f270953ba4f8``,
+ECO 1 ``534099c0741f``, ECO 2 ``da737be8b696`` (SHA-256, first 12 digits).
+
+The project's checks in the run, with their figures:
+
+- spare check, both levels: ``SPARES PASS``, and each of its five bad-input
+  cases fails as it must;
+- flat timing of the base, ECO 1 and ECO 2: ``FLAT TIMING PASS`` each,
+  +0.206 ns setup and +0.070 ns hold, no failing endpoint in any mode;
+- shift-hold scope: every lockup latch and scan input keeps its hold check,
+  worst +0.064 ns (partition) and +0.070 ns (flat, fast), at the base and at
+  ECO 2;
+- peak power: ``PEAK POWER PASS`` at the base, ECO 1 and ECO 2; ECO 2's busy
+  BIST span 192.68 mW against the workload's 72.34 mW;
+- hand-off views of ECO 2's top read back within 1.0 ps (OpenSTA) and 4.9 ps
+  (the layout tool's timer) of sign-off's slack;
+- tap currents of ECO 2's top: VDD 168.97 mA against VSS 168.96 mA;
+- reset and scan-enable trees of ECO 2's top: load transition 0.068 to
+  0.072 ns;
+- ECO 2's netlist runs: shift, BIST (with its fault pattern), X checks and the
+  TAP patterns of ``patterns/release_1.4`` give ``BENCH PASS``; the IDCODE
+  replay on ECO 1's netlist fails with ``IDCODE read 1c3a0001, expected
+  2c3a0001`` only, as it must;
+- stricter antenna deck on ECO 2's merged GDS: 0 markers;
+- test files equal a fresh run, at ECO 1 and ECO 2.
+
+The CI's checks (``make test``) passed on a clean clone of ``1aadea7`` with an
+empty HOME, 16 of 16 in 49 minutes, beside the release run.
+
+First attempt
+-------------
 
 ``make signoff`` ran at commit ``f8d1b3a`` in a clean clone with an empty
 build folder and the locked limits beside it. It rebuilt both levels, ran the
@@ -65,8 +160,8 @@ The final DEFs of the release build equal those of the working build from
 which the records were written: partition ``089eae1a234b``, top
 ``f270953ba4f8``, ECO 1 ``534099c0741f`` (SHA-256, first 12 digits).
 
-After the fix
--------------
+After the fix in the first attempt's folder
+--------------------------------------------
 
 In the same build folder, at ``3438fae`` and later commits that change only
 the project's checks, ECO 2's stage was run again and then judged. These runs
@@ -105,7 +200,12 @@ spare cells' 2,158 open outputs, which it counted as drivers without
 parasitics. Commit ``135eb25`` counts an output with no net as unloaded, and
 the run then passed. ECO 2's netlist BIST run first replayed a fault pattern
 written with the base IDCODE; commit ``79e7a62`` writes it with the copy's
-generator, and the run then passed.
+generator, and the run then passed. ECO 2's peak-power run then failed: the
+power simulation read the base bench, whose expected IDCODE is 1, so the BIST
+run on ECO 2's netlist ended with two IDCODE errors. Commit ``1aadea7`` gives
+it the copy's bench (``POWER_TB``); in the same folder ECO 2's peak power,
+shift-hold scope, hand-off views, tap currents and trees then passed, and
+release 1.4 was built again from ``1aadea7`` as above.
 
 Figures
 -------
@@ -114,9 +214,9 @@ Figures
    :header-rows: 1
 
    * - Figure
-     - Release 1.4 runs
+     - Release 1.4
      - Release 1.3
-   * - partition setup, hold (part-signoff-8)
+   * - partition setup, hold (part-signoff-9)
      - +0.759 ns, +0.064 ns
      - +0.655 ns, +0.084 ns
    * - top setup, hold: base, ECO 1, ECO 2
@@ -183,24 +283,20 @@ Figures
 What failed or went unchecked
 -----------------------------
 
-- The release bar of one uninterrupted ``make signoff`` is not met: it stopped
-  at ECO 2's whole run. ECO 2's passing whole and release runs, and the
-  project's checks after them, ran in the same build folder after the fix,
-  outside ``make signoff``, so release 1.4 is not signed off and release 1.3
-  stays the signed-off release.
+- Every bar of release 1.4 is met in the one run above. The first attempt's
+  ``make signoff`` (``f8d1b3a``) stopped on ECO 2's fanout, and its checks
+  after the fix ran outside ``make signoff``; that attempt is kept above as
+  history.
 - The top's setup slack fell from +0.372 to +0.211 ns, since the top was
   synthesized and placed again with the partition's new views, and one routed
   repair was needed (``spare_cells.rst``).
-- ECO 2's routes of its changed nets are not repeatable from run to run.
+- ECO 2's first plan gave different routes in two runs on the same edited
+  DEF; the fixed plan gave the same DEF in both folders that ran it, which is
+  two runs, not a proof of repeatability.
 - The top's general mutant score is still exactly on its bar (26 of 30).
 - The worst ``clk`` arrival (2.63 ns) meets the bar of 2.9 ns and misses the
   aim of 2.6 ns; 139,328 placed cells without the spares miss the aim of
   126,000.
-- ECO 2's peak-power run failed: the power simulation reads the base bench,
-  whose expected IDCODE is 1, so the BIST run on ECO 2's netlist ended with
-  two IDCODE errors (``make eco2-peak-power``). ECO 2's flat timing passed
-  (+0.206 ns, +0.070 ns), but its shift-hold scope, hand-off views with
-  read-back and tap currents were not run, since that make stopped there. The
-  base's and ECO 1's versions of these checks passed.
 - DRC density was not checked at the top. The equivalence checker was not run
-  on ECO 2's netlist.
+  on ECO 2's netlist; sign-off's ``equiv`` against the doubly patched synthesis
+  is its proof.

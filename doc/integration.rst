@@ -3,13 +3,16 @@ Integration notes
 
 Bokhtar-CMAP is delivered as one hard macro, ``cmap_top``, of 3049.92 x
 2649.78 um in IHP SG13G2. It contains four copies of the partition
-``cmap_part`` and its own logic in the spine between them. Release 1.3 is
-release 1.2 with ECO 1, which rounds ``vout_data`` to nearest
-(``interface.rst``). The ECO changed 133 cells of the top's own logic and
-nothing else: the partitions, pins, outline, clock tree and every other cell's
-place are release 1.2's. The figures below come from release 1.2's final
-layout (commit ``ea535c2``) and its whole sign-off run, unless another source
-is named. Those that ECO 1 could change were measured again on release 1.3.
+``cmap_part`` and its own logic in the spine between them. Release 1.4
+(commit ``1aadea7``) is the spare-cell base with ECO 1, which rounds
+``vout_data`` to nearest as from release 1.3, and ECO 2, which makes IDCODE
+read ``0x2C3A0001`` (``interface.rst``). ECO 2 changed the wiring of five spare
+cells in the metal and via layers and nothing else. The pins and outline are
+those of release 1.3 (``make pin-table`` gives the same table from release
+1.4's top). The currents, drop and clock arrival below come from release
+1.4's ``make signoff``; other figures come from release 1.2's final layout
+(commit ``ea535c2``) and its whole sign-off run, unless another source is
+named.
 
 .. image:: images/cmap_top_routed.png
    :width: 600
@@ -37,9 +40,9 @@ up to the pins adds to the block's own.
 
 The currents below are those of the sign-off drop check at the peak power,
 which is that of the BIST run (``runs/peak_power.rst``): 199.7 mW at the
-typical corner (1.20 V, 25 C), or 166.4 mA per rail. They were summed by
-``make eco1-tap-current`` from the current files of the ECO's drop check
-(release 1.3), across the boxes over which the check feeds each tap
+typical corner (1.20 V, 25 C) in release 1.3, 202.8 mW in release 1.4. They
+were summed by ``make eco2-tap-current`` from the current files of ECO 2's
+drop check (release 1.4), across the boxes over which the check feeds each tap
 (``runs/top_ir.rst``).
 
 .. list-table::
@@ -50,37 +53,39 @@ typical corner (1.20 V, 25 C), or 166.4 mA per rail. They were summed by
      - Tap (x, y in um)
      - VSS (mA)
    * - 718.68, 2644.38
-     - 32.30
+     - 32.83
      - 680.88, 2636.38
-     - 32.41
+     - 32.94
    * - 1516.16, 2644.38
-     - 13.78
+     - 14.31
      - 1528.76, 2636.38
-     - 12.98
+     - 13.53
    * - 2331.24, 2644.38
-     - 32.55
+     - 33.08
      - 2369.04, 2636.38
-     - 32.33
+     - 32.84
    * - 718.68, 5.40
-     - 36.45
+     - 37.03
      - 680.88, 13.40
-     - 37.43
+     - 38.02
    * - 1516.16, 5.40
-     - 14.60
+     - 14.41
      - 1528.76, 13.40
-     - 13.94
+     - 13.73
    * - 2331.24, 5.40
-     - 36.73
+     - 37.31
      - 2369.04, 13.40
-     - 37.33
+     - 37.90
 
-The VDD taps sum to 166.41 mA and the VSS taps to 166.42 mA. Release 1.2's
+The VDD taps sum to 168.97 mA and the VSS taps to 168.96 mA (166.41 and
+166.42 mA in release 1.3). Release 1.2's
 notes gave 129.8 mA for VDD, because the currents were then summed across the
 pins, and the north corner VDD taps take part of their current through vias
 just outside their pins (``runs/top_ir.rst``).
 
-The worst static drop is 0.473% (5.67 mV) on VDD in ``u_part_ne`` and 0.468%
-(5.62 mV) on VSS in ``u_part_nw``, against the top's limit of 1.3%. The
+The worst static drop in release 1.4 is 0.480% (5.77 mV) on VDD in
+``u_part_ne`` and 0.476% (5.71 mV) on VSS in ``u_part_nw``, against the top's
+limit of 1.3%. The
 specification's 2% at 1.25 times the peak is 1.6% at the peak, shared as 1.3%
 for the top and 0.3% for the partition (``signoff/cmap_top.limits.toml``).
 Note that the top's own logic draws about 5 mW more in the river-bank workload
@@ -111,9 +116,9 @@ clock has a setup uncertainty of 0.25 ns and a hold uncertainty of 50 ps
      - 50 ns
      - the test access port
 
-At the slow corner ``clk`` reaches the top's registers 2.52 to 2.68 ns after
-the pin and the partitions' registers about 30 ps later on average, up to
-2.68 ns (flat timing of release 1.2, ``make flat-timing``). The chip's clock
+At the slow corner ``clk`` reaches the top's registers 2.45 to 2.63 ns after
+the pin (mean 2.51 ns) and the partitions' registers 4 to 43 ps earlier on
+average, up to 2.56 ns (flat timing of release 1.4, ``make flat-timing``). The chip's clock
 tree can take the pin as one sink with that insertion, which the timing views
 give.
 
@@ -256,9 +261,10 @@ Views
 
 ``make views`` builds the views of both levels into ``build/views`` from the final
 layouts and sign-off's outputs, and ``make views-part`` or ``make views-top`` builds
-one level. These are the base layouts of release 1.2. Release 1.3's views are
-built by ``make eco1-views`` into ``build/eco1/views``: the ECO's top beside a
-copy of release 1.2's partition views, with the same files and names. The views are built, never committed. ``make views-check`` reads each
+one level. These are the base layouts. Release 1.4's views are built by
+``make eco2-views`` into ``build/eco2/views``: ECO 2's top beside a copy of
+the partition's views, with the same files and names (``make eco1-views``
+builds ECO 1's the same way). The views are built, never committed. ``make views-check`` reads each
 mode's SDC back with the netlist and SPEF and compares the slack with sign-off's
 (``runs/handoff_views.rst``).
 

@@ -53,7 +53,7 @@ targets build or check one part of the flow.
      - the query of the old cone with the changed paths' slack, and the ECO
        stage from the routed top to GDS (``build/eco1/top``)
    * - ``make eco1-checks``, ``make eco1-views``, ``make eco1-pictures``
-     - the project's checks on the ECO's top, release 1.3's hand-off views,
+     - the project's checks on the ECO's top, ECO 1's hand-off views,
        and the pictures of the ECO
    * - ``make spares-check``, ``make spares-case``
      - the spare check on each level's final DEF (counts, reach, ties, clock,

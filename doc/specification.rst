@@ -1243,3 +1243,270 @@ metal and via layers change. ``cells_added``, ``cells_removed``,
 new loads straight on the select net, and release 1.4's first run failed the
 select driver's fanout (10 against 8), so the buffer was added and the bound
 raised with that reason.
+
+Production test patterns
+------------------------
+
+The block ships stuck-at and transition scan patterns for its final netlist.
+They are made by the project's own ATPG program (``atpg/``), replayed on the
+netlist in the simulator, sampled by fault injection, simulated with sign-off's
+delays and written as STIL for the tester (``make patterns``). Every bar in
+this section is the project's own and is not a sign-off limit.
+
+Netlist
+~~~~~~~
+
+Patterns are made for ECO 2's final top together with the partition's final
+netlist, flattened, so each of ``u_part_sw``, ``u_part_se``, ``u_part_nw`` and
+``u_part_ne`` is a copy of its own with its own faults. A flat name is the
+partition instance and the cell's name joined by ``/``
+(``u_part_ne/u_arb.value[60]$_DFFE_PP_``), and a pin is named after a further
+``/``. The chains are those of ``scan/final/``.
+
+Fault universe
+~~~~~~~~~~~~~~
+
+The stuck-at universe holds a stuck-at-0 and a stuck-at-1 fault on every pin of
+every standard cell, inputs and outputs, spare cells and tie cells included.
+Fill, decap, tap and antenna cells are left out, since they have no logic pin,
+and so are the SRAM macros' insides, which the memory BIST tests. A fault on a
+net at a macro pin is counted at the standard-cell pins on that net.
+
+The universe is collapsed by equivalence before generation: an input fault at
+a cell's controlling value with its output fault (``and``, ``nand``, ``or``,
+``nor``, inverters and buffers), and the driver's output fault with the single
+load's input fault on a net of one load. Both counts are reported, and the
+coverage figures are taken over the full universe, each fault taking the class
+of its collapsed representative.
+
+The transition universe holds a slow-to-rise and a slow-to-fall fault on the
+same pins, collapsed only through inverters, buffers and nets of one load.
+
+Fault classes
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Code
+     - A fault is placed here when
+   * - detected
+     - DT
+     - a pattern's expected response differs from the faulty response at a
+       known value of an unloaded cell or a strobed output
+   * - detected by the chain test
+     - DI
+     - it lies on the shift path only (scan data and scan enable pins, lockup
+       latches, chain ports and their buffers) and breaks the chain test
+   * - possibly detected
+     - PD
+     - the good response is known and the faulty one is X at an observe point
+   * - unused
+     - UU
+     - no path leads from the pin to an observe point or to any cell
+   * - tied
+     - TI
+     - the pin is held by a tie cell at the fault's own value
+   * - blocked
+     - BL
+     - every path from the pin meets a cell input held at its controlling value
+       by a tie cell
+   * - redundant
+     - RE
+     - the search proved that no pattern detects it, with the inputs and cells
+       of the constraints file left free
+   * - untestable
+     - UT
+     - the search proved that no pattern detects it under the constraints, or
+       it lies only behind an SRAM (the cause is ``sram``, ``constraint`` or
+       ``tap``)
+   * - not detected
+     - ND
+     - the search was not tried or found no pattern
+   * - aborted
+     - AB
+     - the search stopped at its backtrack limit
+
+Test coverage is (DT + DI + PD / 2) / (all - UU - TI - BL - RE). Fault
+coverage is the same sum over all faults. UT, ND and AB count against both.
+
+Test protocol
+~~~~~~~~~~~~~
+
+The tester enters scan through the TAP with ``patterns/scan_entry.pat`` (TAP
+reset, IDCODE and SCAN_MODE) with ``rst_n`` and ``ring_rst_n`` high. SCAN_MODE
+then holds ``test_mode`` at 1, and ``tck`` stays stopped low with ``trst_n``
+high and ``tms`` low for the whole set.
+
+Each pattern loads every chain, applies its primary inputs, pulses its capture
+and unloads every chain while the next pattern loads. The 24 chains shift
+together at 25 MHz with ``scan_en`` high, ``clk`` and ``ring_clk`` from one
+source, 952 shift cycles a load. A chain of 951 flip-flops takes a pad bit
+first, which falls off its end. Capture runs with ``scan_en`` low. Exactly one
+clock or one reset pulses in a capture:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Set
+     - Capture
+   * - ``clk``
+     - stuck-at
+     - one ``clk`` pulse
+   * - ``ring_clk``
+     - stuck-at
+     - one ``ring_clk`` pulse
+   * - ``reset``
+     - stuck-at
+     - ``rst_n`` and ``ring_rst_n`` low together for 20 ns, both clocks
+       stopped (interface page, Resets in test mode)
+   * - ``clk``
+     - transition
+     - launch on capture, two ``clk`` pulses 8 ns apart
+   * - ``ring_clk``
+     - transition
+     - launch on capture, two ``ring_clk`` pulses 40 ns apart, its own period
+
+Because one clock pulses in a capture, a path between ``clk`` and ``ring_clk``
+starts at a register that holds its loaded value for at least one shift period
+before the capture, so it gives no race and needs no mask. ``rst_n`` and
+``ring_rst_n`` are high in every other capture, and SCAN_MODE takes both past
+their synchronizers. The stuck-at set strobes the primary outputs after the
+load and before the capture pulse; the transition set strobes none.
+
+The constraints file ``scan/capture.constraints`` holds the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``input NAME VALUE``
+     - a primary input held at ``VALUE`` through capture (``scan_en`` 0,
+       ``trst_n`` 1, ``tms`` 0, ``tck`` 0)
+   * - ``cell NAME VALUE``
+     - a scan cell loaded with ``VALUE`` that must hold it after every capture
+       frame
+   * - ``hold NAME VALUE``
+     - a non-scan cell holding ``VALUE`` after the TAP set-up
+   * - ``clock NAME PERIOD``
+     - a capture clock and its launch-to-capture period in ns
+
+The cell constraints hold the BIST enables at 0 (``u_bist_ctrl.bist_enable``,
+``u_core_bist.part_bist_enable``, and each partition's ``bist_enable_q`` and
+the collars' enables), because the capture mode's timing is analysed with BIST
+off (``constraints/cmap_top/capture.sdc``). A name the netlist does not hold
+stops the program.
+
+Cell models
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Model in capture
+   * - clock gate (``sg13g2_slgcp_1``)
+     - passes a pulse when ``GATE`` or ``SCE`` was 1 before it; ``SCE`` is
+       ``scan_en``, 0 in capture, so the functional enable decides, and gates in
+       series multiply
+   * - scan flip-flop
+     - takes ``D`` at a pulse that reaches it, or its scan input where ``SCE``
+       is 1; 0 while ``RESET_B`` is low
+   * - lockup latch
+     - transparent, since its clock is low before and between capture pulses
+   * - SRAM
+     - a black box: its outputs are X in every frame and its inputs are
+       observed nowhere
+   * - TAP flip-flop on ``tck``
+     - holds; ``hold`` lines give the values that the set-up leaves, the rest
+       are X
+   * - spare flip-flop
+     - X, with its inputs tied and its output unused
+   * - synchronizer's first stage
+     - a scan flip-flop like any other; its input comes from the other clock,
+       which does not pulse in that capture
+
+Bars
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bar
+     - Aim
+   * - stuck-at test coverage
+     - 95%
+     - 98%
+   * - transition test coverage
+     - 80%
+     - 90%
+   * - patterns that break a constraint
+     - none
+     -
+   * - replay mismatches, parallel and serial
+     - none
+     -
+   * - injected faults, of those called detected, that the replay misses
+     - none (at least 500 in the sample)
+     -
+   * - timing-check violations in the timed runs
+     - none outside the listed exceptions
+     -
+
+A figure under its bar fails ``make signoff`` unless it stands in
+``patterns/known_misses.txt`` with its reason and best figure.
+
+Run budget
+~~~~~~~~~~
+
+A pattern takes 952 shift cycles at 40 ns and its capture cycles, so about
+38.1 us on the tester, with the unload of one pattern overlapping the load of
+the next and one final unload. The TAP set-up takes about 5 us. A set of 2,000
+patterns would take about 77 ms. The program runs on 8 threads with a fixed
+seed, so a run repeats exactly, and its stuck-at and transition runs together
+must stay within about 60 minutes of ``make signoff``.
+
+Waveforms
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Period
+     - Inputs applied
+     - Pulses
+     - Outputs strobed
+   * - ``shift``
+     - 40 ns
+     - 0 ns
+     - ``clk`` and ``ring_clk`` high from 20 to 30 ns
+     - 15 ns
+   * - ``capture``
+     - 8 ns
+     - 0 ns
+     - ``clk`` high from 4 to 6 ns
+     - 3 ns
+   * - ``ring_capture``
+     - 40 ns
+     - 0 ns
+     - ``ring_clk`` high from 20 to 30 ns
+     - 15 ns
+   * - ``reset``
+     - 40 ns
+     - 0 ns
+     - ``rst_n`` and ``ring_rst_n`` low from 10 to 30 ns
+     - 5 ns
+   * - ``tap``
+     - 50 ns
+     - 0 ns
+     - ``tck`` high from 25 to 50 ns
+     - 20 ns
+
+The last shift cycle of a load is followed by one ``capture`` cycle (or
+``ring_capture``) with ``scan_en`` low and no pulse, in which the outputs are
+strobed, then the capture cycles, then the first shift cycle of the unload.

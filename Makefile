@@ -22,6 +22,7 @@ all: part-place top-place
 -include flow/eco2_source.mk
 -include flow/eco1.mk
 -include flow/eco2.mk
+-include flow/congestion.mk
 
 .PHONY: test model
 test:

@@ -140,8 +140,19 @@ eco2-trees: $(ECO2_TOP)/final.def
 eco2-checks: eco2-patterns-check eco2-netlist-sim eco2-netlist-idcode eco2-netlist-idcode-fails eco2-test-files eco2-flat-timing \
 	eco2-peak-power eco2-shift-hold eco2-views eco2-tap-current eco2-trees antenna-strict-eco2
 
-# the routed top, and a close-up of the five rewired spares and the registers they serve
+# close-up of the five rewired spares, the registers they serve and the twelve rerouted nets
 .PHONY: eco2-pictures
 eco2-pictures: $(ECO2_TOP)/final.def
 	$(PYTHON_EXE) $(ROOT)/flow/pictures/eco_closeup.py $(ECO2_TOP)/final.gds $(ECO2_TOP)/changes.txt \
-		$(ROOT)/doc/images/eco2_spares.png --width 800 --solid rewired --outline register --margin 25
+		$(ROOT)/doc/images/eco2_spares.png --width 1000 --solid rewired --outline register --margin 10 \
+		--def $< --nets $(ECO2_TOP)/changed.txt --tech $(KIT_DIR)/lef/sg13g2_tech.lef
+
+# a changed-net list with a net that the DEF lacks must stop the close-up
+.PHONY: eco2-pictures-case
+eco2-pictures-case: $(ECO2_TOP)/final.def
+	mkdir -p $(ECO2_BUILD)/pictures
+	if $(PYTHON_EXE) $(ROOT)/flow/pictures/eco_closeup.py $(ECO2_TOP)/final.gds $(ECO2_TOP)/changes.txt \
+		$(ECO2_BUILD)/pictures/unknown_net.png --solid rewired --outline register --def $< \
+		--nets $(ROOT)/tests/cases/eco2_pictures/unknown_net.txt --tech $(KIT_DIR)/lef/sg13g2_tech.lef \
+		> $(ECO2_BUILD)/pictures/unknown_net.txt 2>&1; then echo "unknown_net.txt: passed, must fail"; exit 1; fi
+	grep -F "no wiring for net eco2_bit30" $(ECO2_BUILD)/pictures/unknown_net.txt

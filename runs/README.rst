@@ -579,3 +579,13 @@ paths, the diagnosis and the fix.
      - 0
      - 522,652 and 522,700
      - ``release_1.4.rst``
+   * - top-congestion-1
+     - top
+     - global routing run again on release 1.4's clock-tree database, log reproduced; all overflow in the spine, 25,885 of it vertical
+     - -
+     - -
+     - -
+     - 25,928
+     - -
+     - -
+     - ``top_route.rst``

@@ -85,6 +85,14 @@ at release 1.4 after its fix, and release 1.4's ``make signoff`` at
 ``1aadea7``), and both wrote the same final DEF (SHA-256 ``da737be8b696``,
 first 12 digits). The counts do not change.
 
+The close-up in ``doc/images/eco2_spares.png`` (``make eco2-pictures``) is
+drawn from release 1.4's final GDS. It shows the five rewired spares in red,
+the two registers as outlines, and the wires and vias of the twelve changed
+nets from the final DEF in cyan over dimmed metal. The picture script adds up
+the nets' wire length from the DEF, and it gives the same 2,639 um. A list
+that names a net without wiring in the DEF stops the script
+(``make eco2-pictures-case``).
+
 Fanout of the select net
 ------------------------
 

@@ -262,3 +262,305 @@ Open items
 Sign-off, the final stage, GDS, DRC and LVS were not run on the routed top,
 and the shift, capture and bist modes were not timed. The antenna diodes at the
 partitions have not been checked against a stricter antenna deck on the GDS.
+
+Congestion of release 1.4's global route
+----------------------------------------
+
+Release 1.4's top ended global routing with an overflow of 25,928 tracks at
+45.97% usage (20,525 at 42.34% in release 1.3), and detailed routing then
+cleared it. ``make top-congestion`` finds where that overflow lies. It copies
+the top's clock-tree database and SDC (``4_cts.odb`` and ``4_cts.sdc``) into
+its own build folder, runs the flow's global routing step on them again with
+the flow's settings, and writes the routes as segments and the database as
+DEF (``flow/route_segments.tcl``). The antenna repair after the route is left
+out, so that the saved routes are those of the congestion report.
+``scripts/congestion_map.py`` then checks that the report's overflow adds up to
+the log's total and that the log equals the copied run's, and writes the
+tables and the map. The figures in this section come from run
+top-congestion-1, in a build folder of its own, on release 1.4's databases::
+
+    make top-congestion CONGESTION_FROM=<release 1.4>/build/cmap_top PART_BUILD=<release 1.4>/build/cmap_part
+
+The run took 45 s at two threads, of which 18 s were the routing step. It
+reproduced release 1.4's log on every layer (resources, demand and overflow),
+and its congestion report is the same file byte for byte.
+
+The router's report gives each crowded gcell edge with its capacity, usage and
+overflow summed over the layers of one direction. The split between Metal2 and
+Metal4 comes from a capacity model in the script. A track of a gcell counts as
+taken where a supply shape on that layer comes within half a wire width plus
+the minimum spacing of it, in either gcell of the edge, and the layer
+adjustment is applied to the tracks left, rounded down. A wire under the clock
+tree's wide rule takes three tracks. On 9,202 of the 9,347 reported vertical
+edges the model gives the report's capacity, usage and overflow exactly. The
+model does not hold on the horizontal layers, whose 43 tracks of overflow are
+given by direction alone.
+
+.. image:: ../doc/images/cmap_top_congestion.png
+   :width: 700
+
+Left, the overflow of each gcell over the die, all layers. Right, the spine
+again, with the overflow on Metal2 and on Metal4 over the gcells where the
+supply vias take more than half of the layer's tracks, and the top's cell
+density in squares of 21.6 um.
+
+.. list-table:: Overflow by layer (log of top-congestion-1, the same as release 1.4's)
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Resources (tracks)
+     - Demand (tracks)
+     - Usage
+     - Overflow (tracks)
+   * - Metal2
+     - vertical
+     - 64,629
+     - 59,197
+     - 91.60%
+     - 18,106
+   * - Metal3
+     - horizontal
+     - 167,320
+     - 70,468
+     - 42.12%
+     - 40
+   * - Metal4
+     - vertical
+     - 167,117
+     - 113,347
+     - 67.82%
+     - 7,779
+   * - Metal5
+     - horizontal
+     - 245,356
+     - 53,260
+     - 21.71%
+     - 3
+
+Every track of overflow lies in the spine, and 25,885 of the 25,928 are
+vertical. The edges of the spine are its first and last five gcell columns
+(36 um), and a gcell that a partition edge cuts belongs to the open side.
+
+.. list-table:: Overflow by region (top-congestion-1, with Metal2 and Metal4 split by the model)
+   :header-rows: 1
+
+   * - Region
+     - Vertical overflow
+     - Metal2
+     - Metal4
+     - Horizontal overflow
+     - Vertical usage
+     - Cell density
+   * - spine, west edge
+     - 2,123
+     - 1,632
+     - 491
+     - 3
+     - 101%
+     - 38%
+   * - spine, middle (39 columns)
+     - 21,648
+     - 14,838
+     - 6,810
+     - 39
+     - 103%
+     - 61%
+   * - spine, east edge
+     - 2,114
+     - 1,629
+     - 485
+     - 1
+     - 89%
+     - 45%
+   * - channel between the partition rows, west and east of the spine
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1%
+     - 1% and 0%
+   * - north and south supply channels
+     - 0
+     - 0
+     - 0
+     - 0
+     - 2% and 0%
+     - 0%
+   * - west and east edge channels
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0%
+     - 0%
+   * - ``u_part_sw``, ``u_part_se``, ``u_part_nw``, ``u_part_ne``
+     - 0
+     - 0
+     - 0
+     - 0
+     - no tracks
+     - no top cells
+
+The model's totals by layer are 18,162 on Metal2 and 7,754 on Metal4, against
+the log's 18,106 and 7,779. Horizontal usage in the spine is 28% to 42%, so
+its horizontal layers have room to spare.
+
+.. list-table:: The spine by height (top-congestion-1)
+   :header-rows: 1
+
+   * - y (um)
+     - Overflow
+     - Vertical usage
+     - Cell density
+   * - 0 to 216
+     - 0
+     - 14%
+     - 21%
+   * - 216 to 432
+     - 6
+     - 59%
+     - 58%
+   * - 432 to 648
+     - 1,171
+     - 97%
+     - 70%
+   * - 648 to 864
+     - 1,930
+     - 110%
+     - 67%
+   * - 864 to 1080
+     - 3,280
+     - 123%
+     - 62%
+   * - 1080 to 1296
+     - 4,384
+     - 131%
+     - 56%
+   * - 1296 to 1512
+     - 6,484
+     - 146%
+     - 57%
+   * - 1512 to 1728
+     - 2,745
+     - 119%
+     - 56%
+   * - 1728 to 1944
+     - 2,385
+     - 116%
+     - 60%
+   * - 1944 to 2160
+     - 492
+     - 97%
+     - 49%
+   * - 2160 to 2376
+     - 1,879
+     - 111%
+     - 57%
+   * - 2376 to 2592
+     - 1,172
+     - 96%
+     - 71%
+   * - 2592 to 2650
+     - 0
+     - 21%
+     - 15%
+
+Cause
+~~~~~
+
+The top's cells sit in the spine alone, because the partitions block Metal1 to
+Metal5 and the channel between the partition rows has a soft placement
+blockage. Every vertical wire of the top therefore runs in the spine, which is
+2,650 um long and 345.6 um wide, and only Metal2 and Metal4 run that way. Its
+26 TopMetal1 straps (5 um every 12.6 um) reach every second Metal1 rail through
+a via stack of 12 cuts, 8,996 stacks in all, with a 4.7 um pad on each of
+Metal2 to Metal5. The pads lie 7.56 um apart along each strap, so no vertical
+wire can pass under a strap, and each strap closes about 11 tracks on both
+vertical layers over the whole height. Across a gcell row the spine has
+1,470 vertical tracks drawn, 866 left beside the stacks, and 470 after the
+layer adjustments of 0.65 on Metal2 and 0.15 on Metal4. The map's columns
+follow the straps. A gcell column that holds a whole strap has a capacity of 4
+tracks, and one between straps has 17.
+
+The demand peaks where the spine crosses the channel between the partition
+rows, not where cells are densest. The two bands with 70% and 71% cell density
+carry 97% and 96% vertical usage, while the band from 1296 to 1512 um, at 57%,
+carries 146%. The busiest row of vertical edges, at y = 1468.8 um, is crossed
+by 762 nets on 470 tracks:
+
+.. list-table:: Nets across the spine at y = 1468.8 um (top-congestion-1)
+   :header-rows: 1
+
+   * - Nets
+     - Count
+   * - top logic
+     - 547
+   * - partition pins
+     - 136
+   * - scan links (one flip-flop to the next one's scan input)
+     - 34
+   * - reset and scan-enable trees
+     - 26
+   * - clock
+     - 19
+
+Most of the partition nets join the north partitions. There are 64
+``cfg_clear_value`` nets, each of which joins both, 20 and 22 BIST ports of
+``u_part_ne`` and ``u_part_nw`` (``bist_fail_addr``, ``bist_fail_bit``,
+``bist_fail`` and ``bist_addr``), and 11 ``cfg_threshold_factor`` ports of each.
+The clear value and BIST pins lie in the lower pin group of the north
+partitions, at 1,550 to 1,630 um. The other cells on these nets, the
+configuration registers and their buffers among them, sit south of the channel
+(median y = 998 um), so every one of these nets crosses the channel and the
+busiest rows. The spare cells' nets use only 247 of the spine's 159,055
+vertical gcell edges.
+
+The west edge is not more crowded than the rest of the spine. Its vertical
+usage is 101%, against 103% in the middle and 89% at the east edge, and the
+partition pins enter on Metal3, which has room. The 252 um detour of release
+1.4's setup miss was not traced in this run.
+
+What a later change would try
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason from the data
+   * - Lighter via stacks under the spine straps, for example one row of six
+       cuts (2.3 um) as in the channel, or half as many straps
+     - The stacks take 604 of the 1,470 vertical tracks. A 2.3 um pad closes
+       about 6 tracks instead of 11, which returns about 260 drawn tracks and
+       raises the capacity from 470 to about 610. IR drop in the spine must be
+       checked again (``top_ir.rst``).
+   * - The configuration registers and BIST result logic that serve the north
+       partitions placed north of the channel, by a placement region
+     - The clear value and BIST nets of the north partitions cross the busiest
+       row from cells at a median of 998 um to pins at 1,550 to 1,630 um.
+   * - A Metal2 adjustment for the spine of its own, below the die's 0.65
+     - Metal2 keeps 35% of its tracks and carries 70% of the spine's vertical
+       overflow. Pin access on Metal2 must be watched in detailed routing.
+   * - Cell padding or a density limit in the spine
+     - Not first. Overflow does not follow cell density (70% bands at 96% and
+       97% usage, a 57% band at 146%), and spreading the cells lengthens the
+       vertical nets that cross the middle.
+   * - A wider spine
+     - Capacity grows with width, but the busiest row needs 1.6 times its
+       tracks, about 215 um more, or 7% of the die's width.
+   * - Partition pin edges or channel width
+     - Not indicated. The channel between the partition rows and the supply
+       and edge channels have no overflow, and the partition pins enter on
+       Metal3 at 28% horizontal usage. The four partitions share one abstract,
+       so a pin moved for the north row moves in the south row too.
+
+Not checked
+~~~~~~~~~~~
+
+The capacity model was checked against the router's report only on the
+reported vertical edges. The horizontal split by layer, the gains estimated
+above and the effect of any of these changes on detailed routing, timing or IR
+drop were not run. Release 1.3's databases were not read, so the rise from
+20,525 to 25,928 is not located. Detailed routing's own congestion (its
+violations per iteration) was not mapped.

@@ -28,7 +28,7 @@ step() {
 
 # reference model and generated cases
 step model-tests python3 model/test_model.py
-step cases-current bash -c "rm -rf build/ci/cases && python3 scripts/gen_cases.py build/ci/cases && diff -r -q -x final_checks -x scan_chains -x bench_checks -x pin_table -x shift_hold -x test_files -x views -x faults -x antenna -x spares build/ci/cases tests/cases"
+step cases-current bash -c "rm -rf build/ci/cases && python3 scripts/gen_cases.py build/ci/cases && diff -r -q -x final_checks -x scan_chains -x bench_checks -x pin_table -x shift_hold -x test_files -x views -x faults -x antenna -x spares -x congestion -x eco2_pictures build/ci/cases tests/cases"
 
 # function at both levels
 step top-function signoff run signoff/cmap_top.toml --only lock,design,bench,coverage,mutants,faults -j "$jobs" --out build/signoff/ci-top-function
@@ -64,10 +64,10 @@ step eco2-layout bash -c "make eco2-synth eco2-final && signoff run signoff/cmap
 
 # final layouts against the floorplan, scan and spare-cell targets, and the checks on bad inputs
 step final-checks make part-final-check top-final-check chains-check final-checks-cases antenna-case \
-    spares-check-top spares-case
+    spares-check-top spares-case eco2-pictures-case
 
 # chain definitions and TAP patterns against the final netlists, and the hand-off checks on bad inputs
-step test-files make test-files-check final-chains-check test-files-cases pin-table-cases views-cases
+step test-files make test-files-check final-chains-check test-files-cases pin-table-cases views-cases congestion-cases
 
 # the last netlist of each level against its RTL, and a changed copy that must fail
 step part-equivalence make part-equiv

@@ -1,0 +1,10 @@
+VERSION 5.8 ;
+MACRO cmap_part
+  CLASS BLOCK ;
+  SIZE 43.2 BY 36 ;
+END cmap_part
+MACRO sg13g2_inv_1
+  CLASS CORE ;
+  SIZE 1.44 BY 3.78 ;
+END sg13g2_inv_1
+END LIBRARY

@@ -13,6 +13,7 @@ all: part-place top-place
 -include flow/power.mk
 -include flow/views.mk
 -include flow/test_files.mk
+-include flow/patterns_stil.mk
 -include flow/pictures.mk
 -include flow/shift_hold.mk
 -include flow/area.mk

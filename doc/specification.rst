@@ -1334,8 +1334,9 @@ coverage is the same sum over all faults. UT, ND and AB count against both.
 Test protocol
 ~~~~~~~~~~~~~
 
-The tester enters scan through the TAP with ``patterns/scan_entry.pat`` (TAP
-reset, IDCODE and SCAN_MODE) with ``rst_n`` and ``ring_rst_n`` high. SCAN_MODE
+The tester enters scan through the TAP with release 1.4's
+``patterns/release_1.4/scan_entry.pat`` (TAP reset, IDCODE 0x2C3A0001 and
+SCAN_MODE) with ``rst_n`` and ``ring_rst_n`` high. SCAN_MODE
 then holds ``test_mode`` at 1, and ``tck`` stays stopped low with ``trst_n``
 high and ``tms`` low for the whole set.
 
@@ -1508,5 +1509,7 @@ Waveforms
      - 20 ns
 
 The last shift cycle of a load is followed by one ``capture`` cycle (or
-``ring_capture``) with ``scan_en`` low and no pulse, in which the outputs are
-strobed, then the capture cycles, then the first shift cycle of the unload.
+``ring_capture`` or ``reset``) with ``scan_en`` low and no pulse, in which the
+outputs are strobed, then the capture cycles, then the first shift cycle of the
+unload. A ``reset`` capture ends with a quiet ``reset`` cycle, so that the
+release lies at least one ``ring_clk`` period before the next shift edge.

@@ -1,0 +1,4 @@
+# applies to: toy_stuck.stil
+s/"clk" = /clk = /g
+s/"resets" = /resets = /g
+s/^  "tck" In;$/  tck In;/

@@ -24,6 +24,8 @@ all: part-place top-place
 -include flow/eco1.mk
 -include flow/eco2.mk
 -include flow/congestion.mk
+-include flow/sdf.mk
+-include tools/timed.mk
 
 .PHONY: test model
 test:

@@ -41,7 +41,7 @@ targets build or check one part of the flow.
        recorded, the hand-off views and their read-back, flat timing, peak
        power and the shift-hold scope for the base and for each ECO, and the
        ECOs' netlist runs, test files, trees, tap currents and, for ECO 2, the
-       stricter antenna deck (outside CI)
+       stricter antenna deck and the timed runs (outside CI)
    * - ``signoff run signoff/cmap_part.toml --release``, and the same for
        ``cmap_top_eco2``
      - the release bars, after ``make signoff``
@@ -99,6 +99,17 @@ targets build or check one part of the flow.
    * - ``make netlist-sim``
      - shift, BIST and four-state runs of the final netlists, the last also
        with clockless resets in test mode
+   * - ``make sdf``
+     - the SDF of ECO 2's top with the four partitions at the slow and fast
+       corners, from sign-off's netlists and parasitics, with its check
+   * - ``make timed-sim``
+     - the shift and BIST runs of ECO 2's netlist at both corners with those
+       delays and the cell models' timing checks (``runs/timed_sim.rst``);
+       ``make timed-replay`` replays scan patterns the same way, and
+       ``make timed-xcheck-scan-slow`` (or ``-fast``) tries the reset pulse in
+       test mode, which the bench's strobes fail with delays
+   * - ``make timed-checks-test``
+     - the SDF check and the timing-check report check on their bad inputs
    * - ``make final-chains-check``, ``make part-final-check``,
        ``make top-final-check``
      - the project's checks of the chains and the final layouts

@@ -13,6 +13,7 @@ all: part-place top-place
 -include flow/power.mk
 -include flow/views.mk
 -include flow/test_files.mk
+-include flow/atpg.mk
 -include flow/patterns_stil.mk
 -include flow/pictures.mk
 -include flow/shift_hold.mk
@@ -26,6 +27,7 @@ all: part-place top-place
 -include flow/congestion.mk
 -include flow/sdf.mk
 -include tools/timed.mk
+-include tools/patterns.mk
 
 .PHONY: test model
 test:
@@ -36,15 +38,17 @@ model:
 
 # every level to GDS and its whole sign-off run, partition first, then ECO 1 on the routed top and
 # ECO 2 on ECO 1's, with the figures recorded in runs/signoff.csv; outside CI. The three whole
-# runs of the top go side by side.
+# runs of the top go side by side with the scan pattern work, and the timed runs come last
+# because they read sign-off's netlists and parasitics.
 .PHONY: signoff signoff-base-checks
 signoff:
 	$(MAKE) part-final part-equiv part-signoff views-part spares-check-part SIGNOFF_FLAGS=--record
 	$(MAKE) top-final top-equiv spares-check-top spares-case eco1-source eco1-case-fails eco1-final
 	$(MAKE) eco2-source eco2-case-fails eco2-synth eco2-final
-	$(MAKE) -j 3 top-signoff eco1-signoff eco2-signoff SIGNOFF_FLAGS=--record
+	$(MAKE) -j 4 top-signoff eco1-signoff eco2-signoff patterns-signoff SIGNOFF_FLAGS=--record
 	$(MAKE) -j 2 signoff-base-checks antenna-strict-eco2
 	$(MAKE) eco2-checks
+	$(MAKE) patterns-timed
 
 signoff-base-checks:
 	$(MAKE) views-top views-check flat-timing peak-power shift-hold shift-hold-case

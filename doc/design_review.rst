@@ -270,3 +270,67 @@ sign-off timing.
      - ``runs/area_breakdown.rst`` with ``make area-synth area-breakdown``, and
        the sentences updated with the change.
      - this page, the specification
+
+Production test
+---------------
+
+These cases were worked against the specification's section Production test
+patterns and the final netlists before the ATPG program was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The 16 SRAMs give no known read data in a capture, and their data,
+       address and mask pins are observed nowhere. A model that took read data
+       as known, or counted the logic in front of the macros as testable,
+       would overstate coverage.
+     - high
+     - The SRAMs are black boxes with X outputs and unobserved inputs. Faults
+       that only they can excite or observe are classed UT with cause
+       ``sram`` and count against both coverages. The memory BIST tests the
+       macros.
+     - ``make patterns-atpg`` (classes by cause in ``runs/atpg.rst``); the
+       parallel replay compares no bit that the program left X
+   * - P2
+     - A capture that pulses ``clk`` and ``ring_clk`` together would race on
+       the paths between them, which the capture mode does not time.
+     - high
+     - Exactly one clock, or one reset, pulses in a capture. A path between
+       the clocks then starts at a register that holds its loaded value.
+     - the parallel replay of the ``clk``, ``ring_clk`` and ``reset``
+       patterns; the timed serial replay at both corners
+   * - P3
+     - A clock gate modelled as always open in capture would predict captures
+       that the silicon does not make, since ``scan_en`` is low and only the
+       functional enable opens the gate.
+     - high
+     - Each flip-flop captures only where every gate on its clock path was
+       enabled by the state before the pulse, and holds otherwise.
+     - the parallel replay, which runs the kit's gate models, of every
+       stuck-at and transition pattern
+   * - P4
+     - A pattern that loads ``u_bist_ctrl.bist_enable`` or one of the copies
+       after it at 1 switches the macros to their BIST ports, where the
+       capture mode's timing does not apply.
+     - medium
+     - The constraints file holds the BIST enable chain at 0 in the load and
+       after every frame. The program checks every pattern before it writes
+       it.
+     - ``scan/capture.constraints``; the program's own check; the unload of
+       every pattern in the parallel replay expects 0 there
+   * - P5
+     - In launch on capture the launch pulse changes the clock gates'
+       enables, so a gate open at the launch may be shut at the capture.
+     - medium
+     - The second frame's enables come from the state after the launch, and a
+       fault counts as detected only through flip-flops whose gates pass the
+       capture pulse.
+     - the parallel replay of the transition set; the timed serial replay with
+       launch to capture at 8 ns

@@ -28,7 +28,13 @@ step() {
 
 # reference model and generated cases
 step model-tests python3 model/test_model.py
-step cases-current bash -c "rm -rf build/ci/cases && python3 scripts/gen_cases.py build/ci/cases && diff -r -q -x final_checks -x scan_chains -x bench_checks -x pin_table -x shift_hold -x test_files -x views -x faults -x antenna -x spares -x congestion -x eco2_pictures build/ci/cases tests/cases"
+step cases-current bash -c "rm -rf build/ci/cases && python3 scripts/gen_cases.py build/ci/cases && diff -r -q -x final_checks -x scan_chains -x bench_checks -x pin_table -x shift_hold -x test_files -x views -x faults -x antenna -x spares -x congestion -x eco2_pictures -x stil -x atpg -x patterns -x timed -x coverage build/ci/cases tests/cases"
+
+# the ATPG program, the STIL writer and expander, and the coverage, SDF and timing-check report
+# checks, each on its own cases with answers worked by hand and on bad inputs
+step atpg-tests scripts/test_atpg.sh
+step stil scripts/test_stil.sh
+step pattern-checks make coverage-cases timed-checks-test
 
 # function at both levels
 step top-function signoff run signoff/cmap_top.toml --only lock,design,bench,coverage,mutants,faults -j "$jobs" --out build/signoff/ci-top-function
@@ -45,6 +51,11 @@ step top-layout make top-place top-chains top-check top-early top-route top-rout
 
 # shift, BIST and four-state runs of the final netlists of both levels
 step netlist-sim make top-final netlist-chains-test netlist-sim
+
+# scan patterns of the partition alone: generation and its bars, the parallel replay of every
+# pattern, the flipped-bit case, and the replay benches' bad-input cases
+step part-patterns make atpg-patterns-part atpg-coverage-part patterns-replay-stuck patterns-replay-transition \
+    patterns-replay-flip patterns-cases PATTERNS_DESIGN=cmap_part PATTERNS_DIR="$PWD/build/patterns_part" ATPG_THREADS=6 PATTERNS_THREADS=3
 
 # ECO 1: the patched copy with its new case, which must fail on the base RTL, the copy's design
 # and bench checks, then the stage on the routed top with the router's violation count, the proof

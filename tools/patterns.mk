@@ -19,7 +19,11 @@ PATTERNS_INJECT ?= 500
 # A fault that only the chain test detects needs a shifted load and unload with the fault held,
 # which took over 17 minutes a fault on the top, so the sample is drawn from the capture patterns.
 PATTERNS_INJECT_EXCLUDE ?= --exclude-pattern 0
-PATTERNS_REDUNDANT ?= 3
+
+# The direct load goes through the scan inputs with scan enable high, so a fault held on a scan
+# enable or scan data pin breaks the load itself and says nothing of the capture.
+PATTERNS_REDUNDANT_EXCLUDE ?= --exclude-pin SCE --exclude-pin SCD
+PATTERNS_REDUNDANT ?= 6
 PATTERNS_SEED ?= 1
 PATTERNS_THREADS ?= 3
 PATTERNS_LANES ?= 1
@@ -142,7 +146,7 @@ patterns-inject-transition:
 patterns-redundant:
 	mkdir -p $(REPLAY_BUILD)
 	python3 $(PATTERNS_TB)/fault_sample.py $(PATTERNS_STUCK_FAULTS) $(REPLAY_BUILD)/$@.sample \
-		--code RE --count $(PATTERNS_REDUNDANT) --seed $(PATTERNS_SEED)
+		--code RE --count $(PATTERNS_REDUNDANT) --seed $(PATTERNS_SEED) $(PATTERNS_REDUNDANT_EXCLUDE)
 	$(MAKE) --no-print-directory patterns-redundant-run PATTERNS_LANES=$$(grep -c -v '^#' $(REPLAY_BUILD)/$@.sample) \
 		PATTERNS_THREADS=$$(grep -c -v '^#' $(REPLAY_BUILD)/$@.sample)
 

@@ -23,13 +23,16 @@ patterns-excerpt: $(PATTERNS_SETS:%=$(PATTERNS_BUILD)/%.stil)
 	mkdir -p $(PATTERNS_RELEASE)
 	python3 $(ROOT)/scripts/stil_excerpt.py $^ --folder $(PATTERNS_RELEASE)
 
-# tester cycles of the first patterns and a seeded sample of the rest, for the serial replay, each
-# checked on ideal chains against its pattern file
-PATTERNS_CYCLES_SELECT ?= --patterns 0-15 --sample 16 --seed 1
+# tester cycles of the first patterns, the first of each capture kind after them and a seeded
+# sample of the rest, for the serial replay, each checked on ideal chains against its pattern file
+PATTERNS_CYCLES_FIRST ?= 0-15
+PATTERNS_CYCLES_SELECT ?= --sample 16 --seed 1
 patterns-cycles: $(PATTERNS_SETS:%=$(PATTERNS_BUILD)/%.stil)
 	for name in $(PATTERNS_SETS); do \
+		kinds=$$(for kind in clk ring_clk reset; do grep -m 1 -E "^pattern [0-9]+ $$kind$$" \
+			$(PATTERNS_BUILD)/$$name.patterns | cut -d " " -f 2; done | awk '$$1 > 15' | paste -s -d ,); \
 		python3 $(ROOT)/scripts/stil_cycles.py $(PATTERNS_BUILD)/$$name.stil -o $(PATTERNS_BUILD)/$$name.cycles \
-			$(PATTERNS_CYCLES_SELECT) && \
+			--patterns $(PATTERNS_CYCLES_FIRST)$${kinds:+,$$kinds} $(PATTERNS_CYCLES_SELECT) && \
 		python3 $(ROOT)/scripts/check_cycles.py $(PATTERNS_BUILD)/$$name.cycles $(PATTERNS_BUILD)/$$name.patterns \
 			|| exit 1; done
 

@@ -296,7 +296,7 @@ patterns and the final netlists before the ATPG program was written.
        that only they can excite or observe are classed UT with cause
        ``sram`` and count against both coverages. The memory BIST tests the
        macros.
-     - ``make patterns-atpg`` (classes by cause in ``runs/atpg.rst``); the
+     - ``make atpg-patterns`` (classes by cause in ``runs/atpg.rst``); the
        parallel replay compares no bit that the program left X
    * - P2
      - A capture that pulses ``clk`` and ``ring_clk`` together would race on

@@ -88,6 +88,18 @@ targets build or check one part of the flow.
        files, their release excerpts, tester cycles of a subset, and every
        pattern expanded and checked against its pattern file (section
        Production scan test)
+   * - ``make atpg-patterns``, ``make atpg-coverage``
+     - the stuck-at and transition sets of ECO 2's final top from the ATPG
+       program (``atpg/README.rst``) into ``build/patterns``, and their
+       coverage against the specification's bars and ``patterns/known_misses.txt``
+       (``make atpg-patterns-part`` for the partition alone)
+   * - ``make patterns-replay-stuck``, ``make patterns-replay-transition``,
+       ``make patterns-replay-flip``, ``make patterns-serial``,
+       ``make patterns-inject``, ``make patterns-redundant``
+     - every pattern replayed on the netlist, the flipped-bit case, the
+       serial replay of the tester cycles, and the fault-injection samples
+       (``tb/patterns/README.rst``); ``make patterns-signoff`` runs them all
+       after the generation, as ``make signoff`` does
    * - ``make stil-test``
      - the STIL writer and expander on the toy design and their bad inputs
    * - ``make pictures``, ``make pin-table``

@@ -589,3 +589,13 @@ paths, the diagnosis and the fix.
      - -
      - -
      - ``top_route.rst``
+   * - patterns-1.4-1
+     - flat top
+     - production patterns on release 1.4's netlists: 96.588% stuck-at (3,758 patterns), 86.250% transition (8,119), every pattern replayed without a mismatch
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``atpg.rst``

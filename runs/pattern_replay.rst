@@ -1,6 +1,10 @@
 Pattern replay
 ==============
 
+This page records how the replay benches were built and their first runs on
+draft pattern sets. The sets as they stand, with their replay, injection and
+timed runs, are in ``runs/atpg.rst`` (run patterns-1.4-1).
+
 The stuck-at and transition sets of the ATPG program were replayed on release
 1.4's netlists, ECO 2's final top and the partition's final netlist, with the
 benches of ``tb/patterns`` (``tb/patterns/README.rst``). Every run used the

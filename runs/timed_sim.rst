@@ -1,6 +1,10 @@
 Timed netlist simulations
 =========================
 
+This page gives the method, the SDF and the exceptions, and the first runs,
+whose serial replay used a draft stuck-at set of 5,631 patterns. The timed
+replay of the present sets is in ``runs/atpg.rst`` (run patterns-1.4-1).
+
 The shift, BIST and four-state benches of ``tb/netlist`` and a serial replay
 of scan patterns were run on release 1.4's netlists with delays: ECO 2's top and the partition, the kit's cell models with
 their specify blocks and timing checks, and an SDF of the flat hierarchy at the

@@ -5,7 +5,9 @@ The stuck-at and transition sets of release 1.4's final netlist were made by the
 project's ATPG program (``atpg/``) and checked as the specification's section
 Production test patterns asks. The figures on this page come from run
 patterns-1.4-1: the make targets of ``make signoff``'s pattern work, run by hand
-from commit ``c54cb33`` on release 1.4's databases (ECO 2's final top and the
+on release 1.4's databases while commits ``7fed035`` to ``54a69d1`` were made
+(the ATPG program and benches as committed there, the redundant draw and the
+serial sample as of their own commits) (ECO 2's final top and the
 partition's final netlist, sign-off's netlists and parasitics for the timed
 runs), in a build folder of their own. Release 1.5's ``make signoff`` has not
 been run, so these sets are not yet a release's.

@@ -5,11 +5,11 @@ The stuck-at and transition sets of release 1.4's final netlist were made by the
 project's ATPG program (``atpg/``) and checked as the specification's section
 Production test patterns asks. The figures on this page come from run
 patterns-1.4-1: the make targets of ``make signoff``'s pattern work, run by hand
-on release 1.4's databases while commits ``7fed035`` to ``54a69d1`` were made
-(the ATPG program and benches as committed there, the redundant draw and the
-serial sample as of their own commits) (ECO 2's final top and the
-partition's final netlist, sign-off's netlists and parasitics for the timed
-runs), in a build folder of their own. Release 1.5's ``make signoff`` has not
+in a build folder of their own on release 1.4's databases (ECO 2's final top
+and the partition's final netlist, and sign-off's netlists and parasitics for
+the timed runs). The ATPG program and the benches are those of commits
+``7fed035`` to ``54a69d1``, and the redundant draw and the serial sample were
+run again after their own commits. Release 1.5's ``make signoff`` has not
 been run, so these sets are not yet a release's.
 
 Coverage

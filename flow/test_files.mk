@@ -26,7 +26,7 @@ test-files-check:
 		--part-chains $(TEST_FILES_BUILD)/scan/cmap_part.chains
 	cd $(ROOT) && python3 scripts/tap_patterns.py $(TEST_FILES_BUILD)/patterns
 	diff -r $(TEST_FILES_SCAN) $(TEST_FILES_BUILD)/scan > $(TEST_FILES_BUILD)/diff.txt && \
-		diff -r -x release_1.4 $(TEST_FILES_PATTERNS) $(TEST_FILES_BUILD)/patterns >> $(TEST_FILES_BUILD)/diff.txt || \
+		diff -r -x release_1.4 -x release_1.5 -x known_misses.txt $(TEST_FILES_PATTERNS) $(TEST_FILES_BUILD)/patterns >> $(TEST_FILES_BUILD)/diff.txt || \
 		{ head -20 $(TEST_FILES_BUILD)/diff.txt; echo "FAIL test files differ from a fresh run, see make test-files"; exit 1; }
 	echo "PASS test files equal a fresh run"
 

@@ -94,7 +94,8 @@ timed-xcheck-scan-%: $(SDF_BUILD)/cmap_top_%.sdf
 	$(call timed-run,$@,netlist_xcheck_tb,+patterns=$(TIMED_PATTERNS) +test_mode_reset,true)
 
 # serial replay of a few scan patterns as tester cycles, expanded from the STIL files: the first
-# pattern of each capture kind in the set
+# pattern of each capture kind in the set, or the list in TIMED_SAMPLE_stuck or TIMED_SAMPLE_transition
+# (pattern numbers and ranges, comma-separated)
 TIMED_REPLAY_BENCH ?= $(ROOT)/tb/patterns
 TIMED_CYCLE_EXPANDER ?= $(ROOT)/scripts/stil_cycles.py
 TIMED_STIL_stuck ?= $(PATTERNS_BUILD)/stuck.stil
@@ -109,8 +110,8 @@ timed_comma := ,
 # multiplexer before every scan input, whose enable the bench must hold low.
 define timed-replay
 	$(call timed-run,$(1),cycle_replay_tb,+cycles=sample.cycles,\
-		cd $(TIMED_BUILD)/$(1) && sample=$$(for kind in $(TIMED_KINDS_$(2)); do \
-		grep -m 1 -E "^pattern [0-9]+ $$kind$$" $(TIMED_SET_$(2)) | cut -d " " -f 2; done | paste -s -d "$(timed_comma)") && \
+		cd $(TIMED_BUILD)/$(1) && sample=$(if $(TIMED_SAMPLE_$(2)),$(TIMED_SAMPLE_$(2)),$$(for kind in $(TIMED_KINDS_$(2)); do \
+		grep -m 1 -E "^pattern [0-9]+ $$kind$$" $(TIMED_SET_$(2)) | cut -d " " -f 2; done | paste -s -d "$(timed_comma)")) && \
 		test -n "$$sample" && echo "patterns $$sample" && \
 		python3 $(TIMED_CYCLE_EXPANDER) $(TIMED_STIL_$(2)) -o sample.cycles --patterns $$sample && \
 		python3 $(TIMED_REPLAY_BENCH)/replay_design.py --top-chains $(NETSIM_CHAINS)/cmap_top.chains \

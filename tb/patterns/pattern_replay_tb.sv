@@ -532,12 +532,17 @@ module pattern_replay_tb;
     if (launch) begin
       after_launch();
     end
-    if (capture) begin
-      after_capture();
-    end
     #(fall - rise - 0.5);
     drive(pin, 1'b0);
-    #(period - fall);
+    // a transition fault is released once the capture pulse has ended, so that on a clock pin the
+    // release makes no late edge and the pulse is lost at that pin, as the ATPG program models it
+    if (capture) begin
+      #0.5;
+      after_capture();
+      #(period - fall - 0.5);
+    end else begin
+      #(period - fall);
+    end
   endtask
 
   // strobe cycle without a pulse, then the capture of the pattern's kind

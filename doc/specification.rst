@@ -1280,7 +1280,10 @@ coverage figures are taken over the full universe, each fault taking the class
 of its collapsed representative.
 
 The transition universe holds a slow-to-rise and a slow-to-fall fault on the
-same pins, collapsed only through inverters, buffers and nets of one load.
+same pins, collapsed only through inverters, buffers and nets of one load. A
+transition fault on a clock pin is a gross delay: the capture pulse is lost at
+that pin. A slow fall there counts only on a pattern whose launch pulse reaches
+the pin, since without it no falling edge comes before the capture.
 
 Fault classes
 ~~~~~~~~~~~~~

@@ -85,6 +85,16 @@ for set in stuck-at transition; do
     fi
 done
 
+# a clock gate whose enable differs between the frames: a slow fall at the gated clock pin needs the launch pulse
+prefix=$work/gated_launch_transition
+if ! run gated_launch transition "$prefix" 2; then
+    fail "gated_launch transition" "the run failed: $(tail -n 1 "$prefix.err")"
+elif python3 scripts/atpg_expect.py "$cases/gated_launch/transition.expect" "$prefix" > "$prefix.check" 2>&1; then
+    pass "gated_launch transition classes"
+else
+    fail "gated_launch transition classes" "$(head -n 3 "$prefix.check")"
+fi
+
 # a wrong answer must make the comparison fail
 if python3 scripts/atpg_expect.py "$cases/wrong_answer/stuck.expect" "$work/basic_stuck" > "$work/wrong.check" 2>&1; then
     fail wrong_answer "the comparison passed a wrong answer"

@@ -299,7 +299,12 @@ private:
                     int value = site.clock ? 0 : fault.type;
                     int node = site.node;
                     if (transition_ && site.clock) {
-                        // a late edge on a clock pin drops the capture pulse at that cell
+                        // a late edge on a clock pin drops the capture pulse at that cell; a slow fall needs
+                        // the launch pulse at the pin, or no falling edge comes before the capture
+                        if (fault.type == 1) {
+                            int signal = site.fanin >= 0 ? circuit_->fanins[circuit_->fanin_begin[node] + site.fanin] : node;
+                            mask &= values_[signal].one;
+                        }
                         node += offset_;
                     } else if (transition_) {
                         int signal = site.fanin >= 0 ? circuit_->fanins[circuit_->fanin_begin[node] + site.fanin] : node;
@@ -674,6 +679,10 @@ private:
         if (transition_ && !site.clock) {
             int signal = site.fanin >= 0 ? circuit_->fanins[circuit_->fanin_begin[site.node] + site.fanin] : site.node;
             needs.insert(needs.begin(), Assignment(signal, fault.type));
+        } else if (transition_ && fault.type == 1) {
+            // a slow fall on a clock pin is seen only where the launch pulse reaches the pin
+            int signal = site.fanin >= 0 ? circuit_->fanins[circuit_->fanin_begin[site.node] + site.fanin] : site.node;
+            needs.insert(needs.begin(), Assignment(signal, 1));
         }
         return {target, needs};
     }

@@ -124,3 +124,27 @@ timed-replay-stuck-%: $(SDF_BUILD)/cmap_top_%.sdf
 
 timed-replay-transition-%: $(SDF_BUILD)/cmap_top_%.sdf
 	$(call timed-replay,$@,transition)
+
+# The whole serial sample with delays: the patterns that make patterns-cycles chose for each set
+# (the first 16, the first of each capture kind and the seeded draw), dealt in order into
+# TIMED_SAMPLE_CHUNKS runs a set and corner, which go side by side, one thread each.
+TIMED_SAMPLE_CHUNKS ?= 5
+TIMED_SAMPLE_BUILD ?= $(TIMED_BUILD)/sample
+TIMED_CYCLES_stuck ?= $(PATTERNS_BUILD)/stuck.cycles
+TIMED_CYCLES_transition ?= $(PATTERNS_BUILD)/transition.cycles
+TIMED_SAMPLE_RUNS := $(foreach set,stuck transition,$(foreach chunk,$(shell seq 1 $(TIMED_SAMPLE_CHUNKS)),\
+	$(foreach corner,$(TIMED_CORNERS),timed-sample-$(set)-$(chunk)-$(corner))))
+
+.PHONY: timed-sample $(TIMED_SAMPLE_RUNS)
+timed-sample: $(TIMED_SAMPLE_RUNS)
+
+# $(1) set, $(2) chunk, $(3) corner
+define timed-sample-rule
+timed-sample-$(1)-$(2)-$(3): $(SDF_BUILD)/cmap_top_$(3).sdf
+	list=$$$$(python3 $(ROOT)/scripts/cycles_chunk.py $(TIMED_CYCLES_$(1)) --chunk $(2) --chunks $(TIMED_SAMPLE_CHUNKS)) \
+		&& echo "timed-sample-$(1)-$(2)-$(3): patterns $$$$list" \
+		&& $(MAKE) --no-print-directory timed-replay-$(1)-$(3) TIMED_BUILD=$(TIMED_SAMPLE_BUILD)/$(1)-$(2) \
+		TIMED_SAMPLE_$(1)=$$$$list
+endef
+$(foreach set,stuck transition,$(foreach chunk,$(shell seq 1 $(TIMED_SAMPLE_CHUNKS)),$(foreach corner,$(TIMED_CORNERS),\
+	$(eval $(call timed-sample-rule,$(set),$(chunk),$(corner))))))

@@ -62,8 +62,9 @@ patterns-signoff:
 	$(MAKE) patterns-replay-stuck patterns-replay-transition patterns-replay-flip
 	$(MAKE) patterns patterns-cycles
 	$(MAKE) patterns-serial PATTERNS_STUCK_CYCLES=$(ATPG_OUT)/stuck.cycles PATTERNS_TRANSITION_CYCLES=$(ATPG_OUT)/transition.cycles
-	$(MAKE) patterns-inject patterns-redundant patterns-check
+	$(MAKE) patterns-inject patterns-inject-transition patterns-redundant patterns-check
 
-# timed runs after sign-off has written its netlists and parasitics, one thread each
+# timed runs after sign-off has written its netlists and parasitics, one thread each: BIST and shift,
+# and the whole serial sample of both sets in chunks (which holds the first pattern of each capture kind)
 patterns-timed:
-	$(MAKE) -j 8 timed-sim timed-replay
+	$(MAKE) -j 12 timed-sim timed-sample

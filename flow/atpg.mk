@@ -57,12 +57,14 @@ coverage-cases:
 # the pattern work of make signoff: generation, coverage, the parallel, flipped-bit and serial replays,
 # the STIL files checked cycle by cycle, and the fault-injection samples, on ECO 2's final netlist
 .PHONY: patterns-signoff patterns-timed
+# make signoff runs this beside the whole runs under -j, whose job slots a sub-make would share and so
+# start a line's targets together: each line runs its targets one after another (-j 1), in the order given
 patterns-signoff:
-	$(MAKE) atpg-patterns atpg-coverage
-	$(MAKE) patterns-replay-stuck patterns-replay-transition patterns-replay-flip
-	$(MAKE) patterns patterns-cycles
-	$(MAKE) patterns-serial PATTERNS_STUCK_CYCLES=$(ATPG_OUT)/stuck.cycles PATTERNS_TRANSITION_CYCLES=$(ATPG_OUT)/transition.cycles
-	$(MAKE) patterns-inject patterns-inject-transition patterns-redundant patterns-check
+	$(MAKE) -j 1 atpg-patterns atpg-coverage
+	$(MAKE) -j 1 patterns-replay-stuck patterns-replay-transition patterns-replay-flip
+	$(MAKE) -j 1 patterns patterns-cycles
+	$(MAKE) -j 1 patterns-serial PATTERNS_STUCK_CYCLES=$(ATPG_OUT)/stuck.cycles PATTERNS_TRANSITION_CYCLES=$(ATPG_OUT)/transition.cycles
+	$(MAKE) -j 1 patterns-inject patterns-inject-transition patterns-redundant patterns-check
 
 # timed runs after sign-off has written its netlists and parasitics, one thread each: BIST and shift,
 # and the whole serial sample of both sets in chunks (which holds the first pattern of each capture kind)

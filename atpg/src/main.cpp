@@ -10,6 +10,7 @@
 #include <atomic>
 #include <chrono>
 #include <cstdio>
+#include <filesystem>
 #include <fstream>
 #include <functional>
 #include <iostream>
@@ -857,8 +858,18 @@ int main(int argc, char** argv)
         for (auto& fault : list.faults)
             if (fault.code != DT && fault.code != DI) fault.pattern = -1;
 
+        // a netlist inside the working folder is named relative to it, so that the files do not
+        // depend on where the checkout lies
         std::string sources;
-        for (const auto& n : options.netlists) sources += (sources.empty() ? "" : " ") + n;
+        for (const auto& n : options.netlists) {
+            std::filesystem::path path(n);
+            std::string name = n;
+            if (path.is_absolute()) {
+                std::filesystem::path relative = path.lexically_relative(std::filesystem::current_path());
+                if (!relative.empty() && *relative.begin() != "..") name = relative.generic_string();
+            }
+            sources += (sources.empty() ? "" : " ") + name;
+        }
 
         // patterns
         {

@@ -334,3 +334,13 @@ patterns and the final netlists before the ATPG program was written.
        capture pulse.
      - the parallel replay of the transition set; the timed serial replay with
        launch to capture at 8 ns
+   * - P6
+     - A slow fall on a clock pin was counted on any pattern that lost the
+       capture pulse at the pin, also where the pin's gate was shut at the
+       launch, so that the pin had no fall to delay. Found by the transition
+       injection sample (13 of 500 missed).
+     - medium
+     - A slow fall on a clock pin counts only where the launch pulse reaches
+       the pin, and the search asks for that pulse.
+     - the ATPG case ``gated_launch``; ``make patterns-inject-transition``
+       (500 of 500 caught)

@@ -95,7 +95,8 @@ targets build or check one part of the flow.
        (``make atpg-patterns-part`` for the partition alone)
    * - ``make patterns-replay-stuck``, ``make patterns-replay-transition``,
        ``make patterns-replay-flip``, ``make patterns-serial``,
-       ``make patterns-inject``, ``make patterns-redundant``
+       ``make patterns-inject``, ``make patterns-inject-transition``,
+       ``make patterns-redundant``
      - every pattern replayed on the netlist, the flipped-bit case, the
        serial replay of the tester cycles, and the fault-injection samples
        (``tb/patterns/README.rst``); ``make patterns-signoff`` runs them all
@@ -117,7 +118,9 @@ targets build or check one part of the flow.
    * - ``make timed-sim``
      - the shift and BIST runs of ECO 2's netlist at both corners with those
        delays and the cell models' timing checks (``runs/timed_sim.rst``);
-       ``make timed-replay`` replays scan patterns the same way, and
+       ``make timed-sample`` replays the whole serial sample of both sets the
+       same way, in 20 runs side by side (``make timed-replay`` only the first
+       pattern of each capture kind), and
        ``make timed-xcheck-scan-slow`` (or ``-fast``) tries the reset pulse in
        test mode, which the bench's strobes fail with delays
    * - ``make timed-checks-test``

@@ -599,3 +599,53 @@ paths, the diagnosis and the fix.
      - -
      - -
      - ``atpg.rst``
+   * - patterns-1.4-2
+     - flat top
+     - the ATPG program with the slow-fall fix on release 1.4's netlists: transition 84.952% (8,047 patterns), 500 of 500 injected transition faults caught; stuck-at unchanged
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``atpg.rst``
+   * - timed-sample-1.4-1
+     - flat top
+     - the whole serial sample (34 stuck-at and 33 transition patterns) with sign-off's delays at both corners, 20 runs: 0 mismatches, 0 timing-check violations
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``atpg.rst``
+   * - part-signoff-10, part-release-7
+     - partition
+     - release-1.5-1's make signoff at 57588d1, whole and release runs, SIGNOFF PASS (29 and 30); final DEF equal to release 1.4's
+     - +0.759
+     - 0
+     - +0.064 (fast)
+     - -
+     - 0
+     - 557,650
+     - ``release_1.5.rst``
+   * - top-signoff-10, eco1-signoff-4, eco2-signoff-4, eco2-release-3
+     - top, top (ECO 1), top (ECO 2)
+     - release-1.5-1's make signoff at 57588d1, whole runs SIGNOFF PASS (31, 32, 32), ECO 2's release run SIGNOFF PASS (33); make signoff then stopped at its pattern work
+     - +0.211
+     - 0
+     - +0.070 (fast)
+     - -
+     - 0
+     - 522,652 and 522,700
+     - ``release_1.5.rst``
+   * - release-1.5-1 patterns
+     - flat top
+     - pattern work and timed runs at 9daf1bf in release-1.5-1's folder: 96.588% stuck-at (3,758), 84.952% transition (8,047), every pattern replayed without a mismatch, 500 of 500 injected faults of each set caught, the whole serial sample timed at both corners with no mismatch or violation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``atpg.rst``

@@ -228,8 +228,9 @@ runs were made with the variables of ``tools/timed.mk`` pointed at them: the
 stuck-at set of 5,631 patterns (SHA-256 ``8759b8c78fb4``) and its STIL
 (``4dc699214c75``), and the transition set of 8,119 patterns
 (``b4739eaff522``) with its STIL written by the draft writer (``9c00e8b49f7d``).
-The stuck-at set has since been replaced by one of 3,758 patterns, which was
-not replayed with delays.
+Both sets have since been replaced. The present sets' whole serial samples
+are replayed with delays by ``make timed-sample`` in ``make signoff``
+(``runs/atpg.rst``, section Timed runs).
 
 .. list-table::
    :header-rows: 1

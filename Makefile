@@ -22,8 +22,10 @@ all: part-place top-place
 -include flow/spares.mk
 -include flow/eco1_source.mk
 -include flow/eco2_source.mk
+-include flow/eco3_source.mk
 -include flow/eco1.mk
 -include flow/eco2.mk
+-include flow/eco3.mk
 -include flow/congestion.mk
 -include flow/sdf.mk
 -include tools/timed.mk

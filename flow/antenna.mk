@@ -29,6 +29,7 @@ endef
 $(eval $(call antenna-strict,base,$(TOP_BUILD)/final.gds,$(TOP_BUILD)/final.def))
 $(eval $(call antenna-strict,eco1,$(BUILD)/eco1/top/final.gds,$(BUILD)/eco1/top/final.def))
 $(eval $(call antenna-strict,eco2,$(BUILD)/eco2/top/final.gds,$(BUILD)/eco2/top/final.def))
+$(eval $(call antenna-strict,eco3,$(BUILD)/eco3/top/final.gds,$(BUILD)/eco3/top/final.def))
 
 # a gate on a long wire with no diode, which the stricter deck and the report must flag
 .PHONY: antenna-case

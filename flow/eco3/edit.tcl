@@ -12,6 +12,12 @@ read_sdc $::env(CMAP_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# the database was last written from DEF, which keeps no supply rules, so they are stated again
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set out $::env(CMAP_OUT)

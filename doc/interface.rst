@@ -453,11 +453,13 @@ edges.
    * - ``req_set``
      - in
      - 1
-     - configuration set of the beat; driven in every cycle
+     - configuration set of the beat, driven in every cycle. It changes only
+       after a ``req_last`` beat.
    * - ``req_active``
      - in
      - ``LANES``
-     - lane holds a request (in range, or a cell to clear)
+     - lane holds a request (in range, or a cell to clear), in any
+       combination of lanes
    * - ``req_cell``
      - in
      - 12 x ``LANES``
@@ -473,7 +475,8 @@ edges.
    * - ``req_credit``
      - out
      - 1
-     - one-cycle pulse for each beat taken out of the input FIFO
+     - one-cycle pulse in the cycle after a beat leaves the input FIFO, whose
+       head is the look-up stage
    * - ``rsp_valid``
      - out
      - 1
@@ -557,11 +560,16 @@ Requests that meet
      - waits until the write has landed, then reads the new value
    * - clear beat of a cell whose write-back is queued
      - the clear lands after the write, so the cell ends cleared
+   * - clear beat of a cell in an entry that no later beat has finished
+     - not allowed: it would wait for ever. The top sends clear beats only
+       before the first gather of a sweep.
    * - gathers, write-backs and clears on one macro in one cycle
      - gathers first, then write-backs, then clears; the order of results is
        that of the request bus whatever the grant order
    * - ``clear_all`` while beats or write-backs are pending
      - cannot happen: the top issues it only with the pipeline idle
+   * - beats sent during a ``clear_all``
+     - wait until it has ended, then read the cleared values
    * - ring write during a configuration transfer
      - sent in the next transfer
    * - ring write of a set in use

@@ -243,7 +243,6 @@ partition's behaviour.
 - Clear beats neither touch nor finish entries, and wait while their cell is in
   an entry. A ``clear_all`` finishes every entry and waits until the buffer is
   empty before its 512 writes.
-- ``req_credit`` pulses once for each beat that leaves the look-up stage.
 - An evicted cell stays visible to the look-up, through the update stage and
   the write queue, until its write lands. A gather or clear that finds it waits.
   The pipeline model's first counterexample shows the stale read that results

@@ -149,8 +149,10 @@ releases, with no hold check.
 After power-up all three resets must be asserted. The SRAMs power up unknown,
 and the core clears the map after every core reset. ``rst_n`` alone does not
 lose the ring's configuration. The order of release is free, because the core
-copies the whole configuration after every core reset. In the following order
-that copy already holds the configuration of the first sweep.
+copies the whole configuration after every core reset, in a transfer that
+starts after the core has left reset. In the following order that copy holds
+the configuration written before ``rst_n`` is released, which the first sweep
+uses.
 
 1. Release ``ring_rst_n`` and write the configuration registers through the
    ring (interface page, Registers). Registers left alone keep their reset
@@ -160,9 +162,10 @@ that copy already holds the configuration of the first sweep.
 3. Send sweeps as soon as ``vin_ready`` rises. ``STATUS`` bit 0 reads 1 once the
    core is ready, and ``SWEEP_COUNT`` counts the headers taken.
 
-A change of ``BIN_STEP`` takes effect at the next header, which then waits for
-the pipeline to drain and for a clear-all of the map. Other configuration
-changes take effect at the next header after a drain, without a clear.
+A change of the effective step (``BIN_STEP``, with values below 0x0400 acting
+as 0x0400) takes effect at the next header, which then waits for the pipeline
+to drain and for a clear-all of the map. Other configuration changes take
+effect at the next header after a drain, without a clear.
 
 In capture, the reset synchronizers of ``rst_n`` and ``ring_rst_n`` are
 bypassed, so the tester drives the registers' resets directly. The TAP's
@@ -531,7 +534,8 @@ cleared the map.
      - Meaning
    * - 0
      - ``done``
-     - 1 when the last run has ended. While it is 0 every other bit reads 0.
+     - 1 when the last run has ended. It is cleared by a core reset and when
+       a run starts. While it is 0 every other bit reads 0.
    * - ``1 + m``
      - fail flag of macro ``m``
      - 1 when macro ``m`` read a wrong bit anywhere in the march
@@ -541,6 +545,9 @@ cleared the map.
    * - ``26 + 15m`` to ``31 + 15m``
      - first failing bit of macro ``m``
      - lowest wrong bit (0 to 63) of that word, 0 if the macro passed
+
+The fail flags and first failures are cleared when a run starts and hold
+until then. A core reset does not clear them.
 
 Macro ``m`` is macro ``m mod 4`` (A to D) of partition ``m / 4``, in the order
 ``u_part_sw``, ``u_part_se``, ``u_part_nw`` and ``u_part_ne``.

@@ -184,7 +184,9 @@ of a bin beat taken at clock edge ``t`` is sampled valid first at edge
 ``t + L``, where ``L`` is the fixed latency, at most 16. The bench reports it as
 ``FIGURE latency_cycles``. ``vout_valid``, once high, stays high
 with stable ``vout_first``, ``vout_data`` and ``vout_detect`` until the beat is
-taken. ``vin_ready`` may fall in any cycle. It is low:
+taken. ``vin_valid``, once high, stays high with ``vin_first`` and
+``vin_data`` stable until the beat is taken. ``vin_ready`` may fall in any
+cycle. It is low:
 
 - while ``rst_n`` is low, and after its release until the configuration copy and
   the clear-all have ended;
@@ -223,8 +225,9 @@ replaces bytes 2 and 3 with the register's value, sampled when byte 1 arrives.
 A write addressed to it takes effect when byte 3 has arrived. A frame of fewer
 than four bytes writes nothing. Bytes after the fourth are forwarded unchanged.
 While ``ring_rst_n`` is low, ``ring_out_frame`` and ``ring_out_data`` are 0 and
-frames are ignored. A frame in progress when ``ring_rst_n`` is released is
-dropped whole and not forwarded; the node serves the next frame.
+frames are ignored. After ``ring_rst_n`` is released, a frame whose byte 0
+comes before the fourth ``ring_clk`` edge is dropped whole and not forwarded;
+the node serves the next frame.
 
 Registers
 ~~~~~~~~~
@@ -285,17 +288,21 @@ ignored. Addresses not listed read 0 and ignore writes.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 core ready (out of reset, configuration copied, clear-all ended);
-       bit 1 clear-all running; bit 2 BIST running
+     - Bit 0 is core ready: 1 from the end of the clear-all that follows a
+       core reset until the next core reset. Bit 1 is clear-all running and
+       bit 2 BIST running.
    * - 0x11
      - ``SWEEP_COUNT``
      - RO
      - 0
-     - sweeps whose header the core has taken since its reset, modulo 2^16
+     - sweeps whose whole header the core has taken since its reset, modulo
+       2^16. A header that a BIST run cuts short is not counted.
 
 Registers 0x01 to 0x07 form the configuration. Any write to one of them counts
 as a change, even of an equal value. ``STATUS`` and ``SWEEP_COUNT`` read 0 from a
-core reset until the core's first configuration copy. The core holds two copies of it
+core reset until the core's first configuration copy. After a ring reset they
+read their reset values until the first status transfer that started after
+the release has arrived. The core holds two copies of the configuration
 (sets 0 and 1) besides its own copy of the ring registers.
 
 Configuration crossing
@@ -306,9 +313,10 @@ ring side then loads all seven registers into a transfer register, raises a
 request, and holds the transfer register until the core acknowledges it (a
 four-phase handshake through ``cmap_sync``). The core copies the transfer
 register into its own copy. Writes during a transfer are sent in the next
-transfer. After every core reset the core asks for a complete copy, so its copy
-always equals the ring registers once the transfer ends, whether or not a write
-has occurred since. A configuration read back through the ring is therefore the
+transfer. After every core reset the core asks for a complete copy, sent in a
+transfer that starts after the core has left reset, so its copy always equals
+the ring registers once the transfer ends, whether or not a write has occurred
+since. A configuration read back through the ring is therefore the
 configuration that the next sweep will use, once about ten ``ring_clk`` cycles
 have passed.
 
@@ -598,10 +606,11 @@ themselves.
      - What keeps working
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - the whole core and the partitions. ``vin_ready`` and ``vout_valid`` fall
-       at once. Beats in flight are lost. After release the core copies the
-       ring configuration, runs the clear-all and raises ``vin_ready``. A BIST
-       run is abandoned with ``done`` low.
+     - the whole core except the BIST results, and the partitions.
+       ``vin_ready`` and ``vout_valid`` fall at once. Beats in flight are lost.
+       After release the core copies the ring configuration, runs the
+       clear-all and raises ``vin_ready``. A BIST run is abandoned with
+       ``done`` low.
      - the ring (registers keep their values) and the TAP
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
@@ -641,10 +650,9 @@ stopped.
 - Release is two edges earlier than in functional mode. The first rising edge
   of the reset's clock after the release is the first edge of normal work. The
   ports then show, cycle for cycle, what they show after a functional release
-  two periods of that clock earlier. The node serves a frame whose byte 0 is
-  sampled at the second ``ring_clk`` edge after the release, because the first
-  edge sees ``ring_in_frame`` low. A frame already running at the first edge
-  is dropped whole, as after a functional release. After a core reset the
+  two periods of that clock earlier. A frame whose byte 0 comes before the
+  second ``ring_clk`` edge after the release is therefore dropped whole and
+  not forwarded, and the node serves the next frame. After a core reset the
   core copies the ring configuration, runs its clear-all and raises
   ``vin_ready``, as after a functional reset.
 - Everything else is as in the table above: a core reset abandons a BIST run

@@ -510,8 +510,8 @@ Memory BIST
    after ``rst_n`` rises in the netlist simulation. A BIST_RUN loaded before
    ``vin_ready`` rises starts nothing.
 #. IDCODE read (0x2C3A0001 from release 1.4 on, 0x1C3A0001 before).
-#. BIST_RUN. The run starts when BIST_RUN becomes current, at the rising edge
-   of ``tck`` that leaves Update-IR.
+#. BIST_RUN. The run starts when BIST_RUN becomes current, at the falling
+   edge of ``tck`` in Update-IR.
 #. 924 ``tck`` cycles in Run-Test/Idle.
 #. BIST_STATUS, then a 257-bit data register scan, least significant bit
    first.

@@ -336,9 +336,12 @@ Test access port
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads
 0b0001, the code of IDCODE, so that an instruction scan without shifting can
-never select BIST_RUN. There is no boundary-scan register. IDCODE's version
-field (bits 31:28) is 2 from release 1.4 on (ECO 2) and 1 before, so a test
-program can tell the releases apart.
+never select BIST_RUN. The instruction shifted in becomes current on the
+falling edge of ``tck`` in Update-IR. In Test-Logic-Reset IDCODE becomes
+current on the falling edge of ``tck``, and at once when ``trst_n`` falls.
+There is no boundary-scan register. IDCODE's version field (bits 31:28) is 2
+from release 1.4 on (ECO 2) and 1 before, so a test program can tell the
+releases apart.
 
 .. list-table::
    :header-rows: 1

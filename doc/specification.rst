@@ -460,11 +460,12 @@ quarters of the period and ``scan_out`` an output delay of one quarter.
 BIST length
 ~~~~~~~~~~~
 
-A BIST run starts at the rising edge of ``tck`` in Update-IR that makes
+A BIST run starts at the falling edge of ``tck`` in Update-IR that makes
 BIST_RUN the current instruction. Its length is counted in rising edges of
 ``clk``, and edge 1 is the first ``clk`` rising edge after that ``tck`` edge,
 which is the first at which the request's synchronizer in ``cmap_core_bist`` can
-sample it. With no bin beat in flight, that is in an idle block or with a
+sample it. A signal that rises at edge e is first sampled high at edge e + 1.
+With no bin beat in flight, that is in an idle block or with a
 header taken and no bin of its sweep taken, a run takes these edges:
 
 .. list-table::
@@ -480,11 +481,12 @@ header taken and no bin of its sweep taken, a run takes these edges:
      - 5,700
 
 On silicon a request that changes within the setup or hold window of edge 1
-can be taken one edge later, so a test program must accept ``vin_ready`` at
-edge 5,700 or 5,701 and read BIST_STATUS after that. Simulation has no such
-window, because the testbench's ``tck`` and ``clk`` edges never coincide, and
-gives exactly 5,700. A run that starts while bins are in flight is longer by the
-drain and the flush beat of the interrupted sweep.
+can be taken one edge later, so a test program must accept ``vin_ready``
+first sampled high at edge 5,701 or 5,702 and read BIST_STATUS after that.
+Simulation has no such window, because the testbench's ``tck`` and ``clk``
+edges never coincide, and ``vin_ready`` rises there at exactly edge 5,700. A
+run that starts while bins are in flight is longer by the drain and the flush
+beat of the interrupted sweep.
 
 Size and lanes
 --------------

@@ -4,7 +4,6 @@
     cell NAME MASTER X Y      a new cell at X, Y (um); its output drives a new net NAME_net
     pin INSTANCE PIN NET      the pin leaves its net and joins NET
     remove INSTANCE           a buffer left without loads, with its output net
-    rename INSTANCE NAME      a register renamed after the patched RTL's, with its output net
 
 The three changes: the TAP's instruction register and its outputs move to the falling edge of tck,
 the BIST result registers leave the core reset, and the target side of both ring handshakes holds
@@ -115,10 +114,18 @@ def main():
             lines.append(f"pin {cell} A {{{net}}}")
             lines.append(f"pin {{{stage}}} D {cell}_net")
 
-        # loads that form the strobe: neither the acknowledge's own input, the synchronizers nor scan
+        # loads that form the strobe: neither the acknowledge's own input, the synchronizers nor scan;
+        # a buffer is looked through, since it may also carry the scan chain on to the next register
         def strobe_loads(net, skip):
-            return [(instance, pin) for instance, pin in nets[net]
-                    if pin not in OUTPUT_PINS and pin not in SCAN_PINS and (instance, pin) not in skip]
+            loads = []
+            for instance, pin in nets[net]:
+                if pin in OUTPUT_PINS or pin in SCAN_PINS or (instance, pin) in skip:
+                    continue
+                if components[instance][0].startswith("sg13g2_buf_"):
+                    loads += strobe_loads(net_of[(instance, "X")], skip)
+                else:
+                    loads.append((instance, pin))
+            return loads
 
         request_loads = strobe_loads(synchronized_net, {(acknowledge, "D")})
         acknowledge_loads = strobe_loads(acknowledge_net, {(acknowledge_stage, "D")})
@@ -128,7 +135,6 @@ def main():
             lines.append(f"pin {{{instance}}} {pin} {{{acknowledge_net}}}")
         for instance, pin in acknowledge_loads:
             lines.append(f"pin {{{instance}}} {pin} {{{synchronized_net}}}")
-        lines.append(f"rename {{{acknowledge}}} {{{acknowledge.replace('.acknowledge$', '.acknowledge_n$')}}}")
         report.append(f"{kind} handshake: 2 inverters, {len(request_loads)} + {len(acknowledge_loads)} strobe loads swapped")
 
     # results: each reset leaf's result registers take a tie cell at their centre

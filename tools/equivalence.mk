@@ -22,3 +22,12 @@ top-equiv-fault: $(BUILD)/cmap_top/final.def
 	! cmp -s $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/equiv_fault.v
 	cd $(ROOT) && $(EQUIV_RUN) $(TOP_EQUIV_WORDS) netlist=$(TOP_BUILD)/equiv_fault.v folder=$(TOP_BUILD)/equiv_fault; \
 		status=$$?; [ $$status -eq 1 ] || { echo "expected exit 1, got $$status"; exit 1; }
+
+# ECO 3's netlist against the RTL of its patched copy, with the patched synthesis's stages as hints
+ECO3_EQUIV_WORDS = top=cmap_top files="$(ECO3_RTL)" parameters="LANES=$(TOP_LANES)" \
+	liberty="$(KIT_SLOW_LIBS)" blackbox=cmap_part tie=cmap_part.scan_in stages=$(ECO3_BUILD)/synth/stages \
+	remove=scan_out hold="$(TOP_EQUIV_HOLD)" clock="clk ring_clk tck" control=off
+
+.PHONY: eco3-equiv
+eco3-equiv:
+	cd $(ROOT) && $(EQUIV_RUN) $(ECO3_EQUIV_WORDS) netlist=$(ECO3_NETLIST) folder=$(ECO3_BUILD)/equiv

@@ -132,3 +132,6 @@ eco3-pictures: $(ECO3_TOP)/final.def
 	$(PYTHON_EXE) $(ROOT)/flow/pictures/eco_closeup.py $(ECO3_TOP)/final.gds $(ECO3_TOP)/changes.txt \
 		$(ROOT)/doc/images/eco3_cells.png --width 1000 --solid added --margin 10 \
 		--def $< --nets $(ECO3_BUILD)/rerouted.txt --tech $(KIT_DIR)/lef/sg13g2_tech.lef
+
+# the project's own equivalence run (tools/) on ECO 3's netlist
+eco3-equiv: $(ECO3_TOP)/final.def $(ECO3_BUILD)/synth.v

@@ -38,18 +38,21 @@ test:
 model:
 	model/murphi/run.sh
 
-# every level to GDS and its whole sign-off run, partition first, then ECO 1 on the routed top and
-# ECO 2 on ECO 1's, with the figures recorded in runs/signoff.csv; outside CI. The three whole
-# runs of the top go side by side with the scan pattern work, and the timed runs come last
-# because they read sign-off's netlists and parasitics.
+# every level to GDS and its whole sign-off run, partition first, then ECO 1 on the routed top,
+# ECO 2 on ECO 1's and ECO 3 on ECO 2's, with the figures recorded in runs/signoff.csv; outside CI.
+# The whole runs of the top go side by side with the scan pattern work, and the timed runs come
+# last because they read sign-off's netlists and parasitics.
 .PHONY: signoff signoff-base-checks
 signoff:
 	$(MAKE) part-final part-equiv part-signoff views-part spares-check-part SIGNOFF_FLAGS=--record
 	$(MAKE) top-final top-equiv spares-check-top spares-case eco1-source eco1-case-fails eco1-final
 	$(MAKE) eco2-source eco2-case-fails eco2-synth eco2-final
-	$(MAKE) -j 4 top-signoff eco1-signoff eco2-signoff patterns-signoff SIGNOFF_FLAGS=--record
+	$(MAKE) eco3-source eco3-case-fails eco3-synth eco3-final
+	$(MAKE) -j 4 top-signoff eco1-signoff eco2-signoff eco3-signoff SIGNOFF_FLAGS=--record
+	$(MAKE) patterns-signoff
 	$(MAKE) -j 2 signoff-base-checks antenna-strict-eco2
 	$(MAKE) eco2-checks
+	$(MAKE) eco3-checks
 	$(MAKE) patterns-timed
 
 signoff-base-checks:

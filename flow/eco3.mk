@@ -123,7 +123,7 @@ eco3-trees: $(ECO3_TOP)/final.def
 	cat $(ECO3_BUILD)/trees.txt
 
 eco3-checks: eco3-patterns-check eco3-netlist-sim eco3-test-files eco3-flat-timing eco3-peak-power eco3-shift-hold eco3-views \
-	eco3-tap-current eco3-trees antenna-strict-eco3
+	eco3-tap-current eco3-trees antenna-strict-eco3 eco3-cones eco3-cones-fault
 
 # close-up of the new cells, the registers they serve and the rerouted nets
 .PHONY: eco3-pictures
@@ -135,3 +135,24 @@ eco3-pictures: $(ECO3_TOP)/final.def
 
 # the project's own equivalence run (tools/) on ECO 3's netlist
 eco3-equiv: $(ECO3_TOP)/final.def $(ECO3_BUILD)/synth.v
+
+# Stand-in for sign-off's proof where it ends undecided: each such register's fan-in cone in ECO 3's
+# netlist must equal, cell by cell and net by net, its cone in ECO 2's netlist, which sign-off proves
+# against ECO 2's synthesis. A copy with one gate of such a cone changed must fail.
+ECO3_UNDECIDED := $(ECO3_SIGNOFF)/full/equiv/points.txt
+ECO2_FINAL_NETLIST := $(ECO2_RESULTS)/6_final.v
+
+.PHONY: eco3-cones eco3-cones-fault
+eco3-cones:
+	test -f $(ECO3_UNDECIDED) || { echo "FAIL no list of points from sign-off's equiv: $(ECO3_UNDECIDED)"; exit 1; }
+	grep "^undecided registers " $(ECO3_UNDECIDED) > $(ECO3_BUILD)/undecided.txt \
+		|| { echo "FAIL no undecided register in $(ECO3_UNDECIDED)"; exit 1; }
+	! grep -v "^undecided registers " $(ECO3_UNDECIDED) | grep . || { echo "FAIL sign-off's equiv has points other than undecided registers"; exit 1; }
+	python3 $(ROOT)/scripts/cone_compare.py $(ECO2_FINAL_NETLIST) $(ECO3_NETLIST) --registers $(ECO3_BUILD)/undecided.txt
+
+eco3-cones-fault: eco3-cones
+	sed -f $(ROOT)/tests/cases/eco3/cone_fault.sed $(ECO3_NETLIST) > $(ECO3_BUILD)/cone_fault.v
+	! cmp -s $(ECO3_NETLIST) $(ECO3_BUILD)/cone_fault.v || { echo "FAIL the case changed nothing"; exit 1; }
+	! python3 $(ROOT)/scripts/cone_compare.py $(ECO2_FINAL_NETLIST) $(ECO3_BUILD)/cone_fault.v \
+		--registers $(ECO3_BUILD)/undecided.txt > $(ECO3_BUILD)/cone_fault.txt || { echo "FAIL the changed copy passed"; exit 1; }
+	grep "^differs " $(ECO3_BUILD)/cone_fault.txt

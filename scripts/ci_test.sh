@@ -28,7 +28,7 @@ step() {
 
 # reference model and generated cases
 step model-tests python3 model/test_model.py
-step cases-current bash -c "rm -rf build/ci/cases && python3 scripts/gen_cases.py build/ci/cases && diff -r -q -x final_checks -x scan_chains -x bench_checks -x pin_table -x shift_hold -x test_files -x views -x faults -x antenna -x spares -x congestion -x eco2_pictures -x stil -x atpg -x patterns -x timed -x coverage build/ci/cases tests/cases"
+step cases-current bash -c "rm -rf build/ci/cases && python3 scripts/gen_cases.py build/ci/cases && diff -r -q -x final_checks -x scan_chains -x bench_checks -x pin_table -x shift_hold -x test_files -x views -x faults -x antenna -x spares -x congestion -x eco2_pictures -x eco3 -x stil -x atpg -x patterns -x timed -x coverage build/ci/cases tests/cases"
 
 # the ATPG program, the STIL writer and expander, and the coverage, SDF and timing-check report
 # checks, each on its own cases with answers worked by hand and on bad inputs
@@ -72,6 +72,15 @@ step eco2-function bash -c "make eco2-source eco2-case-fails eco2-patterns-check
     --only lock,design,bench,coverage -j $jobs --out build/signoff/ci-eco2-function"
 step eco2-layout bash -c "make eco2-synth eco2-final && signoff run signoff/cmap_top_eco2.toml \
     --only equiv,frozen -j $jobs --out build/signoff/ci-eco2-layout"
+
+# ECO 3: the copy with all three patches, its four new cases on release 1.4's RTL, each of which
+# must fail, and the copy's checks, then the stage on ECO 2's routed top with the frozen check and
+# the shift, BIST and four-state runs of its netlist. Sign-off's proof of this ECO runs in make
+# signoff only, since it ends undecided after about 20 minutes (signoff/pending).
+step eco3-function bash -c "make eco3-source eco3-case-fails eco3-patterns-check && signoff run signoff/cmap_top_eco3.toml \
+    --only lock,design,bench,coverage -j $jobs --out build/signoff/ci-eco3-function"
+step eco3-layout bash -c "make eco3-final eco3-netlist-sim && signoff run signoff/cmap_top_eco3.toml \
+    --only frozen -j $jobs --out build/signoff/ci-eco3-layout"
 
 # final layouts against the floorplan, scan and spare-cell targets, and the checks on bad inputs
 step final-checks make part-final-check top-final-check chains-check final-checks-cases antenna-case \

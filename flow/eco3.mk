@@ -79,18 +79,30 @@ eco3-signoff: $(ECO3_TOP)/final.def $(ECO3_BUILD)/synth.v
 # the project's checks on ECO 3's netlist; the TAP patterns are release 1.4's, which the patch leaves
 ECO3_FLAT := $(ECO3_BUILD)/flat
 
+# chain definitions of ECO 3's netlist: the final ones with the plan's renamed registers
+ECO3_CHAINS := $(ECO3_BUILD)/chains
+.PHONY: eco3-chains
+eco3-chains: $(ECO3_CHAINS)/cmap_top.chains
+
+$(ECO3_CHAINS)/cmap_top.chains: $(ECO3_TOP)/plan.txt $(ROOT)/scripts/rename_chains.py $(ROOT)/scan/final/cmap_top.chains \
+		$(ROOT)/scan/final/cmap_part.chains
+	@mkdir -p $(@D)
+	cp $(ROOT)/scan/final/cmap_part.chains $(@D)/cmap_part.chains
+	python3 $(ROOT)/scripts/rename_chains.py $(ECO3_TOP)/plan.txt $(ROOT)/scan/final/cmap_top.chains -o $@.new
+	mv $@.new $@
+
 .PHONY: eco3-patterns-check eco3-netlist-sim eco3-test-files eco3-flat-timing eco3-peak-power eco3-shift-hold eco3-views \
 	eco3-tap-current eco3-trees eco3-checks
 eco3-patterns-check: $(ECO3_SOURCE)/design.json
 	diff -r $(ECO3_SOURCE)/patterns $(ROOT)/patterns/release_1.4 \
 		|| { echo "FAIL patterns/release_1.4 is not what ECO 3's generator writes"; exit 1; }
 
-eco3-netlist-sim: $(ECO3_TOP)/final.def $(ECO3_SOURCE)/design.json
+eco3-netlist-sim: $(ECO3_TOP)/final.def $(ECO3_SOURCE)/design.json $(ECO3_CHAINS)/cmap_top.chains
 	$(MAKE) netlist-sim NETSIM_BUILD=$(ECO3_BUILD)/netsim NETSIM_TOP_NETLIST=$(ECO3_NETLIST) NETSIM_PATTERNS=$(ECO3_SOURCE)/patterns \
-		NETSIM_PATTERN_GENERATOR=$(ECO3_SOURCE)/scripts/tap_patterns.py
+		NETSIM_PATTERN_GENERATOR=$(ECO3_SOURCE)/scripts/tap_patterns.py NETSIM_CHAINS=$(ECO3_CHAINS)
 
-eco3-test-files: $(ECO3_TOP)/final.def
-	$(MAKE) test-files-check TEST_TOP_NETLIST=$(ECO3_NETLIST) TEST_FILES_BUILD=$(ECO3_BUILD)/test_files
+eco3-test-files: $(ECO3_TOP)/final.def $(ECO3_CHAINS)/cmap_top.chains
+	$(MAKE) test-files-check TEST_TOP_NETLIST=$(ECO3_NETLIST) TEST_FILES_BUILD=$(ECO3_BUILD)/test_files TEST_FILES_SCAN=$(ECO3_CHAINS)
 
 eco3-flat-timing:
 	$(MAKE) flat-timing FLAT_BUILD=$(ECO3_FLAT) FLAT_TOP_RUN=$(ECO3_SIGNOFF)/full

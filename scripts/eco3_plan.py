@@ -4,6 +4,7 @@
     cell NAME MASTER X Y      a new cell at X, Y (um); its output drives a new net NAME_net
     pin INSTANCE PIN NET      the pin leaves its net and joins NET
     remove INSTANCE           a buffer left without loads, with its output net
+    rename INSTANCE NAME      a register renamed after the patched RTL's, with its output net
 
 The three changes: the TAP's instruction register and its outputs move to the falling edge of tck,
 the BIST result registers leave the core reset, and the target side of both ring handshakes holds
@@ -135,6 +136,7 @@ def main():
             lines.append(f"pin {{{instance}}} {pin} {{{acknowledge_net}}}")
         for instance, pin in acknowledge_loads:
             lines.append(f"pin {{{instance}}} {pin} {{{synchronized_net}}}")
+        lines.append(f"rename {{{acknowledge}}} {{{acknowledge.replace('.acknowledge$', '.acknowledge_n$')}}}")
         report.append(f"{kind} handshake: 2 inverters, {len(request_loads)} + {len(acknowledge_loads)} strobe loads swapped")
 
     # results: each reset leaf's result registers take a tie cell at their centre

@@ -23,6 +23,9 @@ except = [
   "eco3_tck_inv_0", "eco3_tck_inv_1", "eco3_tck_inv_2",
   "u_tap.instruction[0]$_DFFE_PN1P_", "u_tap.instruction[1]$_DFFE_PN0P_", "u_tap.instruction[2]$_DFFE_PN0P_",
   "u_tap.instruction[3]$_DFFE_PN0P_", "u_tap.test_mode$_DFFE_PN0P_", "u_tap.bist_run$_DFFE_PN0P_",
+  # each handshake's acknowledge register now holds the inverted value, under the patched RTL's name
+  "u_ring.u_config_handshake.acknowledge$_DFF_PN0_", "u_ring.u_config_handshake.acknowledge_n$_DFF_PN0_",
+  "u_ring.u_status_handshake.acknowledge$_DFF_PN0_", "u_ring.u_status_handshake.acknowledge_n$_DFF_PN0_",
   # reset leaf buffers that served only the BIST result registers
   "core_reset_leaf_10", "core_reset_leaf_11", "core_reset_leaf_12", "core_reset_leaf_13", "core_reset_leaf_14", "core_reset_leaf_15",
   "core_reset_leaf_16", "core_reset_leaf_17", "core_reset_leaf_19", "core_reset_leaf_1", "core_reset_leaf_24", "core_reset_leaf_26",
@@ -30,15 +33,15 @@ except = [
   "core_reset_leaf_42", "core_reset_leaf_44", "core_reset_leaf_45", "core_reset_leaf_49", "core_reset_leaf_50", "core_reset_leaf_51",
   "core_reset_leaf_54", "core_reset_leaf_55", "core_reset_leaf_7", "core_reset_leaf_8", "core_reset_leaf_9",
 ]
-reason = "ECO 3 moves six TAP registers to the falling edge of tck through three new inverters, and removes the reset leaf buffers left without loads once the BIST results leave the core reset"
+reason = "ECO 3 moves six TAP registers to the falling edge of tck through three new inverters, renames the two acknowledge registers whose stored value it inverts, and removes the reset leaf buffers left without loads once the BIST results leave the core reset"
 
 [[goal]]
-figure = "cells_added"         # 43 tie cells, 3 clock inverters and 4 handshake inverters
-max = 50
+figure = "cells_added"         # 43 tie cells, 3 clock inverters, 4 handshake inverters and the 2 renamed registers
+max = 52
 
 [[goal]]
-figure = "cells_removed"       # the reset leaf buffers that served only the BIST result registers
-max = 29
+figure = "cells_removed"       # 29 reset leaf buffers of the results and the 2 registers under their old names
+max = 31
 
 [[goal]]
 figure = "cells_moved"
@@ -102,7 +105,7 @@ reason = "lockup latches where a chain changes clock and before each partition s
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist_ctrl.done", "u_ring.core_need", "u_ring.u_config_handshake.acknowledge", "u_ring.u_config_handshake.request", "u_ring.u_status_handshake.acknowledge", "u_ring.u_status_handshake.request", "u_tap.bist_run"]
+from = ["u_bist_ctrl.done", "u_ring.core_need", "u_ring.u_config_handshake.acknowledge_n", "u_ring.u_config_handshake.request", "u_ring.u_status_handshake.acknowledge_n", "u_ring.u_status_handshake.request", "u_tap.bist_run"]
 reason = "single-bit levels and toggles, each into a two-flip-flop cmap_sync of the receiving clock; the handshakes' request and acknowledge go through one inverter, since their targets hold them inverted"
 
 [[crossing]]

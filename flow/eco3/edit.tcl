@@ -140,6 +140,16 @@ foreach line $lines {
   dict set removed [$inst getName] [list [[$inst getMaster] getName] $x $y]
   odb::dbInst_destroy $inst
 }
+
+# a register whose stored value is now inverted takes the patched RTL's name, and so does its output net
+foreach line $lines {
+  if {[lindex $line 0] ne "rename"} continue
+  lassign $line - old new
+  set inst [find_inst $old]
+  $inst rename $new
+  set net [[$inst findITerm Q] getNet]
+  $net rename [regsub {\$[^$]*$} $new ""]
+}
 puts "ECO edit: [llength $created] cells added, [dict size $removed] removed, $moved pins moved"
 write_db $out/1_edit.odb
 

@@ -243,6 +243,6 @@ foreach entry $fill {
   }
 }
 dict for {name net} $touched {
-  puts $channel "rerouted $name"
+  puts $channel "rerouted [$net getName]"
 }
 close $channel

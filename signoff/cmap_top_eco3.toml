@@ -52,8 +52,8 @@ figure = "cells_resized"
 max = 0
 
 [[goal]]
-figure = "nets_rerouted"       # 82 nets whose pins change, and those the router moves aside to reach them
-max = 127
+figure = "nets_rerouted"       # 83 nets whose pins change, and 45 that the router moves aside to reach them
+max = 128
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -74,9 +74,7 @@ ECO 3: the configuration copy after a core reset and the status after a ring res
  
 --- a/rtl/cmap_tap.sv
 +++ b/rtl/cmap_tap.sv
-@@ -89,9 +89,9 @@ module cmap_tap (
- 
-   // bist_run is a registered level, not a toggle, so a tap reset can never
+@@ -91,5 +91,5 @@ module cmap_tap (
    // look like a new request to the core
 -  // the instruction and its outputs change on the rising edge that leaves
 -  // Update-IR, half a tck period after the falling edge of the standard
@@ -85,8 +83,6 @@ ECO 3: the configuration copy after a core reset and the status after a ring res
 +  // and Test-Logic-Reset, as the standard asks
 +  always_ff @(negedge tck or negedge trst_n) begin
      if (!trst_n) begin
-       instruction <= INSTRUCTION_IDCODE;
-       test_mode <= 1'b0;
 --- a/scripts/gen_cases.py
 +++ b/scripts/gen_cases.py
 @@ -40,6 +40,10 @@ TEST_RESET = 0x1B

@@ -160,8 +160,22 @@ def main():
                 fail(f"{reset} is driven by {components[buffer][0]}, not a buffer")
             lines.append(f"remove {{{buffer}}}")
             removed += 1
+    # a buffer of the tree above whose every load goes is left without loads too
+    gone = {line.split()[1].strip("{}") for line in lines if line.startswith("remove ")}
+    branches = 0
+    while True:
+        idle = sorted(instance for net, connections in nets.items() if (instance := driver.get(net)) not in gone
+                      and instance is not None and components[instance][0].startswith("sg13g2_buf_")
+                      and [pin for load, pin in connections if pin not in OUTPUT_PINS]
+                      and all(load in gone for load, pin in connections if pin not in OUTPUT_PINS))
+        if not idle:
+            break
+        for instance in idle:
+            lines.append(f"remove {{{instance}}}")
+            gone.add(instance)
+            branches += 1
     report.append(f"results: {len(results)} registers on {len(by_reset)} reset leaves, "
-                  f"{len(by_reset)} tie cells, {removed} leaf buffers left without loads")
+                  f"{len(by_reset)} tie cells, {removed} leaf buffers and {branches} buffers above them left without loads")
 
     with open(arguments.output, "w") as file:
         file.write("\n".join(lines) + "\n")

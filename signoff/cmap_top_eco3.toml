@@ -26,22 +26,23 @@ except = [
   # each handshake's acknowledge register now holds the inverted value, under the patched RTL's name
   "u_ring.u_config_handshake.acknowledge$_DFF_PN0_", "u_ring.u_config_handshake.acknowledge_n$_DFF_PN0_",
   "u_ring.u_status_handshake.acknowledge$_DFF_PN0_", "u_ring.u_status_handshake.acknowledge_n$_DFF_PN0_",
-  # reset leaf buffers that served only the BIST result registers
+  # reset buffers that served only the BIST result registers: 29 leaves and the 2 branches above them
+  "core_reset_branch2_2", "core_reset_branch2_3",
   "core_reset_leaf_10", "core_reset_leaf_11", "core_reset_leaf_12", "core_reset_leaf_13", "core_reset_leaf_14", "core_reset_leaf_15",
   "core_reset_leaf_16", "core_reset_leaf_17", "core_reset_leaf_19", "core_reset_leaf_1", "core_reset_leaf_24", "core_reset_leaf_26",
   "core_reset_leaf_33", "core_reset_leaf_34", "core_reset_leaf_35", "core_reset_leaf_36", "core_reset_leaf_38", "core_reset_leaf_41",
   "core_reset_leaf_42", "core_reset_leaf_44", "core_reset_leaf_45", "core_reset_leaf_49", "core_reset_leaf_50", "core_reset_leaf_51",
   "core_reset_leaf_54", "core_reset_leaf_55", "core_reset_leaf_7", "core_reset_leaf_8", "core_reset_leaf_9",
 ]
-reason = "ECO 3 moves six TAP registers to the falling edge of tck through three new inverters, renames the two acknowledge registers whose stored value it inverts, and removes the reset leaf buffers left without loads once the BIST results leave the core reset"
+reason = "ECO 3 moves six TAP registers to the falling edge of tck through three new inverters, renames the two acknowledge registers whose stored value it inverts, and removes the reset buffers left without loads once the BIST results leave the core reset"
 
 [[goal]]
 figure = "cells_added"         # 43 tie cells, 3 clock inverters, 4 handshake inverters and the 2 renamed registers
 max = 52
 
 [[goal]]
-figure = "cells_removed"       # 29 reset leaf buffers of the results and the 2 registers under their old names
-max = 31
+figure = "cells_removed"       # 31 reset buffers of the results and the 2 registers under their old names
+max = 33
 
 [[goal]]
 figure = "cells_moved"
@@ -52,8 +53,8 @@ figure = "cells_resized"
 max = 0
 
 [[goal]]
-figure = "nets_rerouted"       # 83 nets whose pins change, and 45 that the router moves aside to reach them
-max = 128
+figure = "nets_rerouted"       # 82 nets whose pins change, and 47 that the router moves aside to reach them
+max = 129
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

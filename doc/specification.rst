@@ -1245,6 +1245,96 @@ new loads straight on the select net, and release 1.4's first run failed the
 select driver's fanout (10 against 8), so the buffer was added and the bound
 raised with that reason.
 
+ECO 3: reset copy, BIST results and the TAP's update edge
+---------------------------------------------------------
+
+ECO 3 mends three faults of the top's own logic on ECO 2's routed top. No
+partition changes.
+
+- The configuration copy after a core reset, and the status after a ring
+  reset, could be a transfer that the sending side started while the receiving
+  side was still in reset. The target side of ``cmap_ring_handshake`` now holds
+  its synchronized request and its acknowledge inverted, so both read 1 while
+  the target is in reset. The source then starts no transfer, and a request
+  still high when the reset ends is acknowledged without a strobe. Every
+  strobe is of a transfer started after the target left reset.
+- The BIST results (``result_fail``, ``result_first``) leave the core reset and
+  clear only as a run starts, so a BIST_STATUS capture that still sees the
+  TAP's synchronized ``done`` high after ``rst_n`` falls reads the last run's
+  results.
+- The TAP's instruction register, ``test_mode`` and ``bist_run`` change on the
+  falling edge of ``tck`` in Update-IR and Test-Logic-Reset.
+
+``eco/eco3.patch`` is applied after ECO 2's patch to a copy in
+``build/eco3/source``. Besides the RTL it adds the bench cases ``resetcopy``,
+``statuscopy``, ``bistreset`` and ``updateedge`` (``tb/README.rst``).
+
+Gate-level change
+~~~~~~~~~~~~~~~~~
+
+``make eco3-plan`` finds the cells in ECO 2's final DEF
+(``scripts/eco3_plan.py``), and the stage adds new cells in the fill beside
+the registers they serve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - New cells
+     - Pins moved
+   * - six TAP registers, on three ``tck`` leaves, take each leaf through an
+       inverter
+     - 3 ``inv_2``
+     - 6
+   * - each handshake: an inverter before the first stage of the request
+       synchronizer and one before the first stage of the acknowledge
+       synchronizer; the synchronized request and the acknowledge trade their
+       loads in the strobe logic
+     - 4 ``inv_1``
+     - 9
+   * - 256 result registers: ``RESET_B`` of each reset leaf's result registers
+       on a tie cell at their centre
+     - 43 ``tiehi``
+     - 256
+
+The strobe is ``request & !acknowledge``, which is unchanged when both inputs
+are inverted and swapped, so the swap of loads is exact whatever gates form
+it. A load that is a buffer is looked through, because such a buffer can also
+carry the scan chain on to the next register, and its scan load must stay. The
+acknowledge registers, whose stored value is now inverted, take the patched
+RTL's name ``acknowledge_n``, and the chain definitions of ECO 3's netlist name
+them so (``make eco3-chains``). 29 reset leaf buffers that served only result
+registers, and the two branch buffers that served only those leaves, are left
+without loads and are removed. With the pins of the new cells, 278 pins change.
+
+Timing and bounds
+~~~~~~~~~~~~~~~~~
+
+The stage's own report, with parasitics extracted by the layout tool, gives the
+worst slack of paths into and out of the changed registers after the change
+(``make eco3-top``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slow corner (ns)
+     - Fast corner (ns)
+   * - setup
+     - +2.469
+     - +3.211
+   * - hold
+     - +0.398
+     - +0.129
+
+The ECO's sign-off configuration keeps ports, pins, pin order, outline, clock
+tree and placement from ECO 2's final DEF, except the three clock inverters,
+the six TAP registers that move to them, the two renamed registers and the 31
+removed buffers. ``cells_added`` is at most 52 (the 50 new cells and the two
+registers under their new names), ``cells_removed`` at most 33, ``cells_moved``
+and ``cells_resized`` 0, and ``nets_rerouted`` at most 129, the 82 nets whose
+pins change and those that the router moves aside.
+
 Production test patterns
 ------------------------
 

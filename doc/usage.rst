@@ -33,17 +33,21 @@ targets build or check one part of the flow.
        bench and coverage checks, the stage on the routed top with its proof
        and frozen check, the spare check after detailed routing, and ECO 2: its
        copy, its case on ECO 1's RTL, its design, bench and coverage checks,
-       the metal-only stage with its proof and frozen check (about 35 minutes;
-       the ECOs' mutants and faults run in ``make signoff`` only)
+       the metal-only stage with its proof and frozen check, and ECO 3: its
+       copy, its four cases on release 1.4's RTL, its design, bench and
+       coverage checks, the stage with its frozen check and its netlist runs
+       (the ECOs' mutants and faults, and ECO 3's proof, run in
+       ``make signoff`` only)
    * - ``make signoff``
-     - every level to GDS with the spare check, ECO 1 on the routed top and
-       ECO 2 on ECO 1's, the four whole sign-off runs with their figures
-       recorded, the hand-off views and their read-back, flat timing, peak
-       power and the shift-hold scope for the base and for each ECO, and the
-       ECOs' netlist runs, test files, trees, tap currents and, for ECO 2, the
-       stricter antenna deck and the timed runs (outside CI)
+     - every level to GDS with the spare check, ECO 1 on the routed top,
+       ECO 2 on ECO 1's and ECO 3 on ECO 2's, the five whole sign-off runs with
+       their figures recorded, the hand-off views and their read-back, flat
+       timing, peak power and the shift-hold scope for the base and for each
+       ECO, and the ECOs' netlist runs, test files, trees, tap currents and,
+       for ECO 2 and ECO 3, the stricter antenna deck, the timed runs and ECO
+       3's stand-in proof (outside CI)
    * - ``signoff run signoff/cmap_part.toml --release``, and the same for
-       ``cmap_top_eco2``
+       ``cmap_top_eco2`` and ``cmap_top_eco3``
      - the release bars, after ``make signoff``
    * - ``signoff lock``
      - the limits files against their locked copies
@@ -72,8 +76,20 @@ targets build or check one part of the flow.
        ``make eco2-netlist-idcode-fails``, ``make eco2-pictures``
      - the project's checks on ECO 2's top, the IDCODE read through the TAP on
        its netlist and, where it must fail, on ECO 1's, and the pictures
+   * - ``make eco3-source``, ``make eco3-case-fails``
+     - the copy with all three patches in ``build/eco3/source``, and the four
+       new cases with ECO 3's bench on release 1.4's RTL, where each must fail
+   * - ``make eco3-plan``, ``make eco3-final``
+     - the query of the TAP registers, the handshakes and the BIST result
+       registers in ECO 2's final DEF, and the stage from ECO 2's routed top
+       to GDS (``build/eco3/top``)
+   * - ``make eco3-checks``, ``make eco3-chains``, ``make eco3-cones``,
+       ``make eco3-cones-fault``, ``make eco3-equiv``, ``make eco3-pictures``
+     - the project's checks on ECO 3's top, its chain definitions with the
+       renamed registers, the stand-in for sign-off's undecided proof and its
+       bad-input case, the equivalence checker's run, and the picture
    * - ``make antenna-strict-base``, ``make antenna-strict-eco1``,
-       ``make antenna-strict-eco2``,
+       ``make antenna-strict-eco2``, ``make antenna-strict-eco3``,
        ``make antenna-case``
      - the stricter antenna deck on the merged top GDS of the base and of the
        ECO (about 40 minutes each), and its bad-input case
@@ -152,12 +168,15 @@ Hand-over
        top and the partition
      - ``make eco2-views``, into ``build/eco2/views`` (built, not committed;
        ``doc/integration.rst``, section Views); ``make views`` builds the
-       base's and ``make eco1-views`` ECO 1's
+       base's, ``make eco1-views`` ECO 1's and ``make eco3-views`` ECO 3's
    * - chain definitions traced from the final netlists
-     - ``scan/final/`` (``make test-files`` writes them again)
+     - ``scan/final/`` (``make test-files`` writes them again); for ECO 3's
+       top, the same with its two renamed registers (``make eco3-chains``,
+       into ``build/eco3/chains``)
    * - TAP patterns: scan entry, scan exit and the BIST read-out
-     - ``patterns/release_1.4/`` for release 1.4 (IDCODE 0x2C3A0001, ECO 2's
-       generator), ``patterns/`` for the base (``scripts/tap_patterns.py``)
+     - ``patterns/release_1.4/`` for release 1.4 and, unchanged, release 1.6
+       (IDCODE 0x2C3A0001, ECO 2's generator), ``patterns/`` for the base
+       (``scripts/tap_patterns.py``)
    * - scan patterns, stuck-at and transition, as STIL
      - ``make patterns`` into ``build/patterns`` (not committed), excerpts and
        the full files' sizes and SHA-256 in ``patterns/release_1.5/``

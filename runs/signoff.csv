@@ -62,3 +62,20 @@ cmap_top_eco2,sweep_ratio,1.03467
 cmap_top_eco2,synth_cells,19694
 cmap_top_eco2,timed_endpoints,56137
 cmap_top_eco2,wire_length_um,1.96898e+06
+cmap_top_eco3,bench_lanes,1
+cmap_top_eco3,bench_latency_cycles,12
+cmap_top_eco3,bench_sweep_cycles,4238
+cmap_top_eco3,cell_area_um2,522324
+cmap_top_eco3,core_area_um2,7.91618e+06
+cmap_top_eco3,die_area_um2,8.08162e+06
+cmap_top_eco3,excepted_endpoints,19028
+cmap_top_eco3,exceptions,27
+cmap_top_eco3,hold_slack_ns,0.069885
+cmap_top_eco3,max_delays_ns,98
+cmap_top_eco3,period_ns,8
+cmap_top_eco3,power_mw,202.778
+cmap_top_eco3,setup_slack_ns,0.210694
+cmap_top_eco3,sweep_ratio,1.03467
+cmap_top_eco3,synth_cells,19854
+cmap_top_eco3,timed_endpoints,55113
+cmap_top_eco3,wire_length_um,1.96825e+06

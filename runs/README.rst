@@ -649,3 +649,43 @@ paths, the diagnosis and the fix.
      - -
      - -
      - ``atpg.rst``
+   * - eco3-try-1 to eco3-try-5
+     - top (ECO 3)
+     - working runs of the stage: equiv leaves 57 interpolator registers undecided, rtl fails without the registers' rename, grid fails on supply pins of new cells, faults fails on the planted TAP fault's build; each mended (``eco3.rst``)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - ``eco3.rst``
+   * - eco3-stage-1
+     - top (ECO 3)
+     - ECO 3 on ECO 2's routed top: 50 cells added, 31 removed, 82 nets rerouted, 0 routing violations; changed registers' slack with the layout tool's extraction
+     - +2.469 (changed registers)
+     - 0
+     - +0.129 (fast, changed registers)
+     - -
+     - 0
+     - 522,320
+     - ``eco3.rst``
+   * - part-signoff-11
+     - partition
+     - whole run on the partition rebuilt at 7a2c0cb, final DEF equal to release 1.4's, SIGNOFF PASS (30)
+     - +0.759
+     - 0
+     - +0.064 (fast)
+     - -
+     - 0
+     - 557,650
+     - ``eco3.rst``
+   * - eco3-signoff-1, eco3-release-1, eco3-release-2
+     - top (ECO 3)
+     - whole run at ee03583 SIGNOFF OPEN (31 passed, equiv open on the pending list); release runs SIGNOFF FAIL on equiv alone (eco3-release-2: 32 passed; eco3-release-1 also failed record, run before the row was written)
+     - +0.211
+     - 0
+     - +0.070 (fast)
+     - -
+     - 0
+     - 522,320
+     - ``eco3.rst``

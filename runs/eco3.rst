@@ -186,7 +186,8 @@ once the row was committed (eco3-release-2)::
     SIGNOFF FAIL cmap_top_eco3 (not signed off): 32 passed; failed: equiv; not applicable: rebuilt
 
 
-The project's checks on ECO 3's netlist (``make eco3-checks`` after that run):
+The project's checks on ECO 3's netlist (``make eco3-checks`` at ``7e1f35b``
+after that run, exit 0):
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +216,7 @@ The project's checks on ECO 3's netlist (``make eco3-checks`` after that run):
    * - peak power, top's own logic
      - workload 16.12 mW, BIST run 11.72 mW
    * - stricter antenna deck on the merged GDS
-     - ANTENNA
+     - 0 markers, none over a ratio of 220
    * - ``make eco3-cones``, ``make eco3-cones-fault``
      - 31 of 31 cones the same (the whole run's list); the changed copy fails
        on every cone through its gate

@@ -73,7 +73,7 @@ reason = "configuration and status words held in the sending domain from the req
 scheme = "qualified"
 from = ["u_bist_ctrl.result_fail", "u_bist_ctrl.result_first"]
 to = ["u_tap.data_shift"]
-reason = "BIST results stay fixed once done is set; the TAP captures them only while its synchronized copy of done is high"
+reason = "BIST results change only as a run starts or ends and on a core reset, and the TAP captures them only while its synchronized copy of done is high; a core reset clears them with done while that copy is still high for up to two tck edges, so a capture then reads done over cleared results (mended in ECO 3)"
 
 # resets: asserted at once, released through a synchronizer; in capture the tester drives them
 [[crossing]]
